@@ -186,7 +186,9 @@ module amvr_decide (
     s2_enable    <= s1_enable;
     s2_enough    <= enough;
     s2_nonzero   <= blocks != 20'd0;
-    s2_term      <= level4;
+    for (int i = 0; i < 3; i++) begin
+      s2_term[i] <= level4[i];
+    end
   end
 
   assign totals_valid = s1_valid & s1_end;

@@ -266,20 +266,24 @@ module amvr_interp #(
       );
 
       always_ff @(posedge plane_gclk) begin
-        for (int c = 1; c < 7; c++) begin
-          column[c] <= column[c + 1];
-        end
-        column[7] <= column[0];
-        if (write_int) begin
-          column[0] <= int_window[p];
-        end else if (write_frac) begin
-          column[0] <= frac_bus[p];
-        end else begin
-          column[0] <= column[1];
+        for (int y = 0; y < 16; y++) begin
+          for (int c = 1; c < 7; c++) begin
+            column[c][y] <= column[c + 1][y];
+          end
+          column[7][y] <= column[0][y];
+          if (write_int) begin
+            column[0][y] <= int_window[p][y];
+          end else if (write_frac) begin
+            column[0][y] <= frac_bus[p][y];
+          end else begin
+            column[0][y] <= column[1][y];
+          end
         end
       end
 
-      assign plane_column[s][p] = column[0];
+      for (genvar y = 0; y < 16; y++) begin : g_head
+        assign plane_column[s][p][y] = column[0][y];
+      end
     end
   end
 
@@ -298,7 +302,11 @@ module amvr_interp #(
     logic               active_stage1;
     logic               active_stage2;
 
-    assign source = plane_column[lane_set[l]][lane_plane[l]];
+    always_comb begin
+      for (int y = 0; y < 16; y++) begin
+        source[y] = plane_column[lane_set[l]][lane_plane[l]][y];
+      end
+    end
 
     amvr_clock_gate u_lane_gate (
       .clk         (clk),

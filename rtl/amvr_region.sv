@@ -50,6 +50,8 @@ module amvr_region (
   logic [7:0] frac_head [2][16][9];
 
   for (genvar w = 0; w < 2; w++) begin : g_buffer
+    localparam logic BUFFER = (w == 1);
+
     for (genvar r = 0; r < 16; r++) begin : g_row
       logic       row_match;
       logic       frac_write;
@@ -61,7 +63,7 @@ module amvr_region (
 
       amvr_clock_gate u_frac_gate (
         .clk         (clk),
-        .enable      (frac_write | (frac_shift & (frac_select == w)) | ~rst_n),
+        .enable      (frac_write | (frac_shift & (frac_select == BUFFER)) | ~rst_n),
         .test_enable (scan_en),
         .gclk        (frac_gclk)
       );
@@ -76,7 +78,7 @@ module amvr_region (
 
         amvr_clock_gate u_int_gate (
           .clk         (clk),
-          .enable      (int_write | (int_shift & (int_select == w)) | ~rst_n),
+          .enable      (int_write | (int_shift & (int_select == BUFFER)) | ~rst_n),
           .test_enable (scan_en),
           .gclk        (int_gclk)
         );
@@ -91,9 +93,13 @@ module amvr_region (
           end
         end
 
-        assign int_head[w][r] = int_row[0:2];
+        for (genvar c = 0; c < 3; c++) begin : g_head
+          assign int_head[w][r][c] = int_row[c];
+        end
       end else begin : g_no_int
-        assign int_head[w][r] = '{default: 8'd0};
+        for (genvar c = 0; c < 3; c++) begin : g_head
+          assign int_head[w][r][c] = 8'd0;
+        end
       end
 
       always_ff @(posedge frac_gclk) begin
@@ -106,7 +112,9 @@ module amvr_region (
         end
       end
 
-      assign frac_head[w][r] = frac_row[0:8];
+      for (genvar c = 0; c < 9; c++) begin : g_head
+        assign frac_head[w][r][c] = frac_row[c];
+      end
     end
   end
 

@@ -387,9 +387,6 @@ module amvr_regs #(
   // --------------------------------------------------------------------------
 
   // Fields of the set: HASH_THR, COST_BIAS, REENC_ENABLE, REENC_MIN_BLOCKS
-  localparam int FIELD_LSB [4] = '{0, 7, 15, 16};
-  localparam int FIELD_W   [4] = '{7, 8, 1, 20};
-
   logic       write_now;
   logic       committed_clk;
   logic [SET_W-1:0] held_next;
@@ -398,8 +395,8 @@ module amvr_regs #(
   assign held_next = {wdata_q[19:0], wdata_q[0], wdata_q[7:0], wdata_q[6:0]};
 
   for (genvar field = 0; field < 4; field++) begin : g_held
-    localparam int LSB   = FIELD_LSB[field];
-    localparam int WIDTH = FIELD_W[field];
+    localparam int LSB   = (field == 0) ? 0 : (field == 1) ? 7 : (field == 2) ? 15 : 16;
+    localparam int WIDTH = (field == 0) ? 7 : (field == 1) ? 8 : (field == 2) ? 1  : 20;
 
     logic             held_clk;
     logic [WIDTH-1:0] value;

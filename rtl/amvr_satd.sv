@@ -96,9 +96,11 @@ module amvr_satd #(
   end
 
   always_ff @(posedge gclk) begin
-    diff_delay[0] <= diff;
-    for (int k = 1; k < 4; k++) begin
-      diff_delay[k] <= diff_delay[k - 1];
+    for (int i = 0; i < 8; i++) begin
+      diff_delay[0][i] <= diff[i];
+      for (int k = 1; k < 4; k++) begin
+        diff_delay[k][i] <= diff_delay[k - 1][i];
+      end
     end
   end
 
@@ -172,7 +174,9 @@ module amvr_satd #(
       magnitude[0][i] <= {level3[i][12:0] ^ {13{level3[i][13]}}, level3[i][13]};
     end
     for (int k = 1; k < 5; k++) begin
-      magnitude[k] <= magnitude[k - 1];
+      for (int i = 0; i < 8; i++) begin
+        magnitude[k][i] <= magnitude[k - 1][i];
+      end
     end
   end
 

@@ -832,19 +832,23 @@ module amvr_sched #(
       end
     end else if (phase == 3'd7) begin
       active_backlog <= plan_backlog;
-      active_valid   <= plan_valid;
+      for (int e = 0; e < ENGINES; e++) begin
+        active_valid[e] <= plan_valid[e];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (phase == 3'd7) begin
-      active_slot   <= plan_slot;
-      active_set    <= plan_set;
-      active_plane  <= plan_plane;
-      active_bypass <= plan_bypass;
-      active_offset <= plan_offset;
-      active_fy     <= plan_fy;
-      active_tag    <= plan_tag;
+      for (int e = 0; e < ENGINES; e++) begin
+        active_slot[e]   <= plan_slot[e];
+        active_set[e]    <= plan_set[e];
+        active_plane[e]  <= plan_plane[e];
+        active_bypass[e] <= plan_bypass[e];
+        active_offset[e] <= plan_offset[e];
+        active_fy[e]     <= plan_fy[e];
+        active_tag[e]    <= plan_tag[e];
+      end
     end
   end
 
@@ -910,10 +914,14 @@ module amvr_sched #(
   // Every lane is at the same column, two cycles behind the round phase
   assign cur_index = phase - 3'd2;
 
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
+  for (genvar s = 0; s < SLOTS; s++) begin : g_cur_column
+    logic [511:0] cur_block;
+
+    assign cur_block = slot_cur[s];
+
+    always_comb begin
       for (int i = 0; i < 8; i++) begin
-        cur_column[s][8*i +: 8] = slot_cur[s][64*i + 8*cur_index +: 8];
+        cur_column[s][8*i +: 8] = cur_block[64*i + 8*cur_index +: 8];
       end
     end
   end
@@ -1048,13 +1056,17 @@ module amvr_sched #(
         pick_end[s] <= 1'b0;
       end
     end else begin
-      pick_has <= round_has;
-      pick_end <= round_end;
+      for (int s = 0; s < SLOTS; s++) begin
+        pick_has[s] <= round_has[s];
+        pick_end[s] <= round_end[s];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_key <= round_key;
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_key[s] <= round_key[s];
+    end
   end
 
   logic [19:0] merged_key [SLOTS];

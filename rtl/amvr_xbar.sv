@@ -70,7 +70,9 @@ module amvr_xbar #(
   );
 
   always_ff @(posedge gclk) begin
-    bank_q <= bank_rdata;
+    for (int b = 0; b < 8; b++) begin
+      bank_q[b] <= bank_rdata[b];
+    end
   end
 
   // ==========================================================================
