@@ -39,6 +39,7 @@ module amvr_tb;
   localparam int OP_HANDSHAKE      = 19;
   localparam int OP_CHECK          = 20;
   localparam int OP_SLIDE_WATCH    = 21;
+  localparam int OP_SEGMENT_AHEAD  = 22;
 
   localparam int CHECK_CLAMP     = 0;
   localparam int CHECK_REPLAY    = 1;
@@ -73,6 +74,12 @@ module amvr_tb;
   localparam real RESET_SKEW = 0.07;
   localparam real MIN_RESET  = 32.0;
   localparam int  SLIDE_HOLD_LIMIT = 8;
+  localparam int  FULL_RUN_CYCLES = 32;
+
+  // Interval limits of the specification: 52 cycles is the figure for four
+  // engines, the fewest that SATD_ENGINES allows, so it holds for every N.
+  localparam real BLOCK_CYCLES_LIMIT  = 52.0;
+  localparam real STREAM_CYCLES_LIMIT = 64.0;
 
   // ==========================================================================
   // Ports
@@ -150,6 +157,7 @@ module amvr_tb;
   int          stall_profile = 0;
   bit          forced_stalls = 1'b0;
   bit          starved = 1'b0;
+  bit          desc_held = 1'b0;
   logic [31:0] random_state = 32'h1234_5678;
 
   // parameter sets of the case
@@ -461,6 +469,9 @@ module amvr_tb;
   endfunction
 
   function automatic bit offer(int link);
+    if (desc_held && link == 0) begin
+      return 1'b0;
+    end
     if ((stall_profile & 4) != 0 && link == 1) begin
       return random_below(5) == 0;
     end
@@ -777,7 +788,7 @@ module amvr_tb;
       source_pos[link] = int'(word(entry + 2 * link));
       source_end[link] = source_pos[link] + int'(word(entry + 2 * link + 1));
       source_gap[link] = 0;
-      if (source_pos[link] < source_end[link]) begin
+      if (source_pos[link] < source_end[link] && !(desc_held && link == 0)) begin
         source_valid[link] <= 1'b1;
         source_data[link] <= word(source_pos[link]);
       end else begin
@@ -1466,9 +1477,38 @@ module amvr_tb;
     name = (id == 0) ? "block_cycles" : "stream_block_cycles";
     if (print_figures) begin
       $display("FIGURE %s %0.2f", name, value);
+      if (value > ((id == 0) ? BLOCK_CYCLES_LIMIT : STREAM_CYCLES_LIMIT)) begin
+        fail($sformatf("%s %0.2f is over the specification's %0.0f", name, value,
+                       (id == 0) ? BLOCK_CYCLES_LIMIT : STREAM_CYCLES_LIMIT));
+      end
     end else begin
       $display("NOTE %s %0.2f over %0d blocks", name, value, blocks);
     end
+  endtask
+
+  // Starts a segment with its descriptors held back until the pixel link
+  // has stopped, then checks that it took at least minimum beats.
+  task automatic pixels_ahead(int index, int minimum);
+    int first;
+    int low_run;
+    int waited;
+    core_step();
+    desc_held = 1'b1;
+    start_segment(index);
+    first = source_pos[1];
+    low_run = 0;
+    waited = 0;
+    while (low_run < FULL_RUN_CYCLES && source_pos[1] < source_end[1] && waited < 20000) begin
+      core_step();
+      low_run = pix_ready ? 0 : low_run + 1;
+      waited++;
+    end
+    $display("NOTE pixel link took %0d beats ahead of the first descriptor", source_pos[1] - first);
+    if (source_pos[1] - first < minimum) begin
+      fail($sformatf("pixel link stopped after %0d beats ahead of the descriptors, expected at least %0d",
+                     source_pos[1] - first, minimum));
+    end
+    desc_held = 1'b0;
   endtask
 
   task automatic run_event(int op, longint a, longint b, longint c);
@@ -1504,6 +1544,7 @@ module amvr_tb;
         slide_run = 0;
         slide_longest = 0;
       end
+      OP_SEGMENT_AHEAD: pixels_ahead(int'(a), int'(b));
       OP_HELD: write_held(int'(a));
       OP_WRITE: reg_write_value(8'(a), 32'(b));
       OP_READ: begin
@@ -1608,6 +1649,21 @@ module amvr_tb;
         finish_run();
       end
     join_none
+
+    // Scan reset bypass: with test_mode high the pins reset the port flops
+    // directly, so every handshake output is low after the first edge.
+    test_mode = 1'b1;
+    @(posedge clk_core);
+    #0.1;
+    if (desc_ready || pix_ready || ref_ready || res_valid) begin
+      fail("test_mode does not pass rst_core_n straight to the link flops");
+    end
+    @(posedge clk_reg);
+    #0.1;
+    if (reg_ack) fail("test_mode does not pass rst_reg_n straight to reg_ack");
+    repeat (3) @(posedge clk_reg);
+    #(DRIVE_SKEW);
+    test_mode = 1'b0;
 
     // power-on: both resets together at their minimum length from any state
     #(minimum_reset());

@@ -63,6 +63,7 @@ OP_WRITE_UNMAPPED = 18
 OP_HANDSHAKE = 19
 OP_CHECK = 20
 OP_SLIDE_WATCH = 21
+OP_SEGMENT_AHEAD = 22
 
 # named checks, printed by the testbench as CHECK <name> passed
 CHECK_CLAMP = 0
@@ -567,6 +568,16 @@ def reset_core():
     case.event(OP_WAIT_RESET)
     case.event(OP_WAIT_SEGMENT)
     commit(case, 2)
+    # a commit in the first cycles after a core reset meets the reload, or is
+    # still taken as a commit during the reset; either way one whole set decides
+    for step, delay in enumerate((0, 4, 8, 12, 16, 24)):
+        target = 1 + step % 2
+        case.event(OP_HELD, target)
+        reset(case, RESET_CORE, restart)
+        if delay:
+            case.event(OP_DELAY, delay)
+        case.event(OP_COMMIT, target, 1)
+        case.event(OP_WAIT_SEGMENT)
     # minimum-length resets with blocks in the engines, a few ns apart
     for step in range(6):
         case.event(OP_WAIT_RECORDS, 2 + step)
@@ -882,6 +893,22 @@ def hash_case():
     fresh_wrong = swapped_hits(fresh_items)
     assert fresh_hits[2] == 0 and fresh_wrong[2] > 0, (fresh_hits, fresh_wrong)
 
+    # after a core reset, blocks ahead of the first pic_start are neither looked
+    # up nor inserted; the picture that starts after them is built as usual
+    early_picture = Picture(53, 2, 1, screen_share=0.6)
+    early_first = ctu_blocks(early_picture, 0, 0, zs=range(16), rng=rng)
+    mark_slices(early_first, [6, 10], rng, pic_start=False)
+    early_first[6].desc.pic_start = 1
+    early_second = ctu_blocks(early_picture, 1, 0, zs=range(16), rng=rng)
+    for block, earlier in zip(early_second, early_first):
+        block.pixels = earlier.pixels.copy()
+    mark_slices(early_second, [16], rng)
+    early = case.segment([full_update(early_picture, 0, 0)] + early_first +
+                         [slide_update(early_picture, 1, 0)] + early_second, fresh=True)
+    early_records = [m.unpack_record(r.value) for r in case.records(early) if r.kind == 0]
+    assert not any(r["hit"] for r in early_records[:16]), early_records[:16]
+    assert sum(r["hit"] for r in early_records[16 + 6:]) >= 8, early_records[16:]
+
     commit(case, 1)
     case.event(OP_CHECK, CHECK_REPLAY, 0)
     case.event(OP_SEGMENT, segment)
@@ -891,6 +918,9 @@ def hash_case():
     case.event(OP_CHECK, CHECK_REPLAY, 1, slice_index[9] | (slice_index[11] << 16))
     case.event(OP_SNAPSHOT, SNAP_RUNNING)
     reset(case, RESET_CORE, fresh)
+    case.event(OP_WAIT_SEGMENT)
+    case.event(OP_SNAPSHOT, SNAP_RUNNING)
+    reset(case, RESET_CORE, early)
     case.event(OP_WAIT_SEGMENT)
     case.event(OP_SNAPSHOT, SNAP_RUNNING)
     return case
@@ -1023,13 +1053,16 @@ def window_case():
 def regmap_case():
     case = Case("regmap", [SET_HASH_ALL, SET_HASH], watchdog_ns=300000)
     rng = np.random.default_rng(808)
-    picture = Picture(81, 2, 1, screen_share=0.5)
+    picture = Picture(81, 3, 1, screen_share=0.5)
     blocks = ctu_blocks(picture, 0, 0)
     mark_slices(blocks, [20, 1, 30, 13], rng)
     second = ctu_blocks(picture, 1, 0)
     mark_slices(second, [64], rng, pic_start=False)
+    third = ctu_blocks(picture, 2, 0)
+    mark_slices(third, [40, 24], rng, pic_start=False)
     segment = case.segment([full_update(picture, 0, 0)] + blocks +
-                           [slide_update(picture, 1, 0)] + second, fresh=True)
+                           [slide_update(picture, 1, 0)] + second +
+                           [slide_update(picture, 2, 0)] + third, fresh=True)
 
     # reset values of every address, then writes everywhere
     case.event(OP_REGMAP)
@@ -1047,7 +1080,8 @@ def regmap_case():
     case.event(OP_WRITE, m.REG_REENC_MIN_BLOCKS, 0xFFFFF)
     case.event(OP_REGMAP, 1)
     case.event(OP_COMMIT, 1)
-    case.event(OP_SEGMENT, segment)
+    # the pixel buffer holds 128 blocks ahead of the descriptors
+    case.event(OP_SEGMENT_AHEAD, segment, 128 * 8)
     case.event(OP_WAIT_RECORDS, 10)
     # the snapshot holds while blocks keep arriving between slow reads
     case.event(OP_SNAPSHOT, SNAP_RUNNING, 300)
