@@ -18,6 +18,35 @@ proc pass {message} {
     puts "ok    $message"
 }
 
+# The net at the head of a buffer chain
+proc root_net {net} {
+    while {$net ne "NULL"} {
+        lassign [driver_through_buffers $net 0] kind object
+        if {$kind ne "buffer"} { return $net }
+        set net [[$object findITerm A] getNet]
+    }
+    return $net
+}
+
+# {port NAME}, {inst INSTANCE} or {none ""} behind a net, through buffers;
+# with follow 0, {buffer INSTANCE} for the first buffer
+proc driver_through_buffers {net {follow 1}} {
+    while {1} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return {none ""} }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return [list inst $driver] }
+        if {!$follow} { return [list buffer $driver] }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return {none ""} }
+    }
+}
+
 proc read_text {path} {
     if {![file exists $path]} {
         fail "missing file $path"
@@ -281,20 +310,18 @@ set scan_enable [$block findNet scan_en]
 set scan_flops 0
 set plain_flops 0
 set open_enable 0
-set open_si 0
 set gates 0
 set free_gates 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDF* $master]} {
         incr scan_flops
-        if {[[$inst findITerm SE] getNet] ne $scan_enable} { incr open_enable }
-        if {[[$inst findITerm SI] getNet] eq "NULL"} { incr open_si }
+        if {[root_net [[$inst findITerm SE] getNet]] ne $scan_enable} { incr open_enable }
     } elseif {[string match DFF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
         incr plain_flops
     } elseif {[string match ICG* $master]} {
         incr gates
-        if {[[$inst findITerm SE] getNet] ne $scan_enable} { incr free_gates }
+        if {[root_net [[$inst findITerm SE] getNet]] ne $scan_enable} { incr free_gates }
     }
 }
 if {$plain_flops} { fail "$plain_flops flip-flops or latches are not scan flops" }
@@ -308,7 +335,71 @@ if {$chains && $scan_flops > 800 * $chains} { fail "$scan_flops scan flops excee
 if {!$plain_flops && !$open_enable && $scan_flops && $gates && !$free_gates} {
     pass "$scan_flops scan flops (SE on scan_en), $gates clock gates with test enable on scan_en"
 }
-if {$open_si} { puts "info  $open_si scan inputs (SI) await chain stitching" }
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is traced back from its scan_out port, through buffers, from QN
+# to SI, until it reaches a scan_in port.
+set domain [dict create]
+foreach clock {clk_core clk_reg} {
+    set queue [list [[$block findBTerm $clock] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match SDF* $master]} {
+                dict set domain [$inst getName] $clock
+            } elseif {[regexp {^(ICG|BUF|INV|HB)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
+                }
+            }
+        }
+    }
+}
+
+set on_chain [dict create]
+set chain_faults 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set clock [expr {$chain == $chains - 1 ? "clk_reg" : "clk_core"}]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set length 0
+    set reached ""
+    set last ""
+    while {$net ne "NULL" && $length <= 2000} {
+        lassign [driver_through_buffers $net] kind object
+        if {$kind eq "port"} { set reached $object; break }
+        if {$kind ne "inst" || ![string match SDF* [[$object getMaster] getName]]} { set reached "?"; break }
+        set name [$object getName]
+        if {$last eq ""} { set last $name }
+        if {[dict exists $on_chain $name]} { fail "scan chain $chain passes [dict get $on_chain $name]'s flop $name"; incr chain_faults; break }
+        dict set on_chain $name $chain
+        if {![dict exists $domain $name] || [dict get $domain $name] ne $clock} {
+            fail "scan chain $chain ($clock) holds $name, which is not on $clock"
+            incr chain_faults
+        }
+        incr length
+        set net [[$object findITerm SI] getNet]
+    }
+    if {$reached ne "scan_in\[$chain\]"} {
+        fail "scan chain $chain starts at '$reached' after $length flops, not at scan_in\[$chain\]"
+        incr chain_faults
+    }
+    if {$length > 800} { fail "scan chain $chain has $length flops, over 800"; incr chain_faults }
+    if {[regexp {sync[^.]*\.stage1} $last]} { fail "scan chain $chain ends on the synchronizer stage $last"; incr chain_faults }
+    lappend lengths $length
+}
+if {[dict size $on_chain] != $scan_flops} {
+    fail "[expr {$scan_flops - [dict size $on_chain]}] scan flops are on no chain"
+    incr chain_faults
+}
+if {!$chain_faults} {
+    pass "$chains scan chains from scan_in to scan_out hold all $scan_flops scan flops, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] each, one clock each"
+}
 
 # ----------------------------------------------------------------------------
 # Power grid: supplies, feed points and strap share
