@@ -56,7 +56,7 @@ define stage
 	fi
 endef
 
-.PHONY: all platform synth floorplan place ir check-floorplan ci signoff clean-flow
+.PHONY: all platform synth floorplan place resize cts grt route eco final ir check-floorplan check-final fourstate check-gds-layers scan-shift ci signoff clean-flow
 
 all: place
 
@@ -73,7 +73,27 @@ floorplan: synth
 	$(call stage,floorplan,cat $(STAMPS)/synth flow/pins.tcl flow/plan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/scan_flops.tcl flow/check_constraints.tcl flow/pdn.tcl; $(call settings_to,Placement),$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
 
 place: floorplan
-	$(call stage,place,cat $(STAMPS)/floorplan flow/config.mk flow/place_connect.tcl,$(PLACED),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call stage,place,cat $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_connect.tcl; $(call settings_to,Resizing),$(PLACED),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+
+resize: place
+	$(call stage,resize,cat $(STAMPS)/place; $(call settings_to,Clock tree),$(RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+
+cts: resize
+	$(call stage,cts,cat $(STAMPS)/resize flow/cts_pre.tcl flow/cts_post.tcl constraints/amvr_flow.sdc constraints/amvr_func.sdc; $(call settings_to,Global route),$(RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
+
+grt: cts
+	$(call stage,grt,cat $(STAMPS)/cts flow/route_layers.tcl; $(call settings_to,Detailed route),$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
+
+route: grt
+	$(call stage,route,cat $(STAMPS)/grt; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Timing repair on the routed database; it rewrites 5_route.odb from the
+# route stage's 5_3_fillcell.odb
+eco: route
+	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl,$(RESULTS)/5_route.odb,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+
+final: eco
+	$(call stage,final,cat $(STAMPS)/eco flow/config.mk,$(RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # ============================================================================
 # Checks on the placed design
@@ -86,6 +106,28 @@ ir: place
 check-floorplan: place
 	AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) \
 	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_floorplan_$(VARIANT).log; exit $${PIPESTATUS[0]}
+
+# The same check on the final database
+check-final: final
+	AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) RESULTS=$(RESULTS) PLACED=$(RESULTS)/6_final.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_DIR)/check_final_$(VARIANT).log; exit $${PIPESTATUS[0]}
+
+# ============================================================================
+# Project checks outside the sign-off command
+# ============================================================================
+PYTHON_EXE ?= python3
+
+# Four-state Icarus run, no control output unknown after reset
+fourstate:
+	scripts/fourstate.sh
+
+# No shape on M8, M9, V7 or V8 in the final GDS
+check-gds-layers: final
+	$(PYTHON_EXE) scripts/check_gds_layers.py $(RESULTS)/6_final.gds
+
+# Scan shift through every chain of the final netlist at the shift period
+scan-shift: final
+	FLOW_HOME=$(FLOW_HOME) scripts/scan_shift.sh $(RESULTS)/6_final.v 2>&1 | tee $(FLOW_DIR)/scan_shift_$(VARIANT).log; exit $${PIPESTATUS[0]}
 
 # ============================================================================
 # CI and sign-off
@@ -108,9 +150,22 @@ ci:
 	echo "CI: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-signoff:
-	@echo "signoff: not built yet: clock tree, routing, fill, GDS, scan stitching and hand-off views"
-	@exit 1
+# The whole build from a clean checkout, the sign-off command and the
+# project's own checks; every check runs, and the last line counts them
+signoff: final
+	@passed=0; failed=0; \
+	step() { \
+	  name=$$1; shift; echo "SIGNOFF step $$name"; \
+	  if "$$@"; then passed=$$((passed + 1)); echo "SIGNOFF step $$name passed"; \
+	  else failed=$$((failed + 1)); echo "SIGNOFF step $$name FAILED"; fi; \
+	}; \
+	step signoff signoff run signoff/amvr.toml; \
+	step check-final $(MAKE) --no-print-directory check-final; \
+	step check-gds-layers $(MAKE) --no-print-directory check-gds-layers; \
+	step fourstate $(MAKE) --no-print-directory fourstate; \
+	step scan-shift $(MAKE) --no-print-directory scan-shift; \
+	echo "make signoff: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean-flow:
 	rm -rf $(FLOW_DIR)

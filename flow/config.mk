@@ -62,6 +62,40 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(AMVR_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL  = $(AMVR_ROOT)/flow/place_connect.tcl
 
 export SKIP_REPORT_METRICS = 1
+
+# ----------------------------------------------------------------------------
+# Resizing
+# ----------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The tree's own repair is replaced by repair after the SDC is read again,
+# since the port budgets follow the tree.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(AMVR_ROOT)/flow/cts_pre.tcl
+export POST_CTS_TCL           = $(AMVR_ROOT)/flow/cts_post.tcl
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL         = $(AMVR_ROOT)/flow/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+# The banks are abstracts without layout, so their cells stay empty in the GDS.
+export GDS_ALLOW_EMPTY = fakeram_256x64

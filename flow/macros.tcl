@@ -34,14 +34,7 @@ foreach slot [amvr_plan::slots] {
     puts [format "macros: %-8s %-40s R0 at (%.3f, %.3f)" $name [$east getName] $east_x $y]
 }
 
-# No cells in the sliver between the north row and the core's top edge,
-# where rows would be too short for taps
 set block [ord::get_db_block]
-set north_top [expr {[lindex [lindex [amvr_plan::slots] 0] 2] + $bank_height}]
-if {$core_y_high - $north_top > 1e-6} {
-    odb::dbBlockage_create $block [amvr_plan::dbu $core_x_low] [amvr_plan::dbu $north_top] \
-        [amvr_plan::dbu $core_x_high] [amvr_plan::dbu $core_y_high]
-}
 
 # ----------------------------------------------------------------------------
 # Legality

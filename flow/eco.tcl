@@ -1,0 +1,104 @@
+# ============================================================================
+# eco.tcl -- timing repair on the routed database
+# ============================================================================
+# Run by make eco through the flow's run target. Reads the routed and
+# filled database, times it on extracted parasitics at both corners, and
+# repairs what is left. Only new, resized and moved cells are placed, and
+# only their nets are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set spef  $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+# ----------------------------------------------------------------------------
+# Extracted timing
+# ----------------------------------------------------------------------------
+# Each corner reads the extraction on its own, so that hold at the fast
+# corner is not timed with the slow corner's annotation.
+proc eco_extract {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+proc eco_report {label} {
+    puts "eco: $label"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -violators
+}
+
+eco_extract $spef
+eco_report "routed"
+
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack  [sta::worst_slack_cmd min]
+if {$setup_slack >= 0 && $hold_slack >= 0} {
+    puts "eco: nothing to repair"
+    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# Every cell that exists now keeps its place unless repair changes it.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+repair_timing -hold  -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" && ![$inst isFixed]} { $inst setPlacementStatus PLACED }
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Routing of the changed nets
+# ----------------------------------------------------------------------------
+set changed_nets [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
+    }
+}
+puts "eco: [dict size $changed_nets] nets to route again"
+
+global_route -start_incremental
+dict for {name net} $changed_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+eco_extract $::env(RESULTS_DIR)/5_4_eco_after.spef
+eco_report "after repair"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
