@@ -19,7 +19,7 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # Checks of the sign-off command that CI runs
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -141,6 +141,7 @@ ci:
 	  else failed=$$((failed + 1)); echo "CI step $$name FAILED after $$(( $$(date +%s) - start )) s"; return 1; fi; \
 	}; \
 	step signoff-checks signoff run signoff/amvr.toml --only $(CI_CHECKS); \
+	step fourstate $(MAKE) --no-print-directory fourstate; \
 	if step place $(MAKE) --no-print-directory place; then \
 	  step early-signoff signoff run signoff/amvr.toml --early $(PLACED); \
 	  step check-floorplan $(MAKE) --no-print-directory check-floorplan; \

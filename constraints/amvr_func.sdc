@@ -119,8 +119,20 @@ set_input_delay {*}$core_outside -max 500 [amvr_ports rst_core_n input]
 set_input_delay {*}$core_outside -min 0   [amvr_ports rst_core_n input]
 set_input_delay {*}$reg_outside  -max 500 [amvr_ports rst_reg_n input]
 set_input_delay {*}$reg_outside  -min 0   [amvr_ports rst_reg_n input]
-# A reset edge may reach its synchronizer at any time, so only the wire is bounded, by one clk_core period.
-set_max_delay 1000 -ignore_clock_latency -from [amvr_ports {rst_core_n rst_reg_n} input]
+# The input delays count from the registers' mean clock arrival, which
+# -ignore_clock_latency leaves in, so each reset bound adds that arrival
+# back (zero before the tree). A session with several corners uses the slow one.
+proc amvr_mean_arrival {clock} {
+    if {[catch {mean_clock_arrival $clock} arrival]} {
+        set arrival [mean_clock_arrival $clock slow]
+    }
+    return $arrival
+}
+
+# A core reset edge may reach its synchronizer at any time, so only the wire is bounded, by one clk_core period.
+set_max_delay [expr {1000 + [amvr_mean_arrival clk_core]}] -ignore_clock_latency -from [amvr_ports rst_core_n input]
+# A register reset edge likewise, by the same wire bound.
+set_max_delay [expr {1000 + [amvr_mean_arrival clk_reg]}] -ignore_clock_latency -from [amvr_ports rst_reg_n input]
 # An asynchronous reset has no hold relation to either clock.
 set_false_path -hold -from [amvr_ports {rst_core_n rst_reg_n} input]
 
