@@ -5,6 +5,9 @@
 SHELL     := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
+# Detailed routing scales with threads; its count is fixed apart so that
+# routed results repeat
+ROUTE_CORES ?= 14
 BUILD     ?= build
 
 FLOW_DIR     := $(abspath $(BUILD))/flow
@@ -56,7 +59,7 @@ define stage
 	fi
 endef
 
-.PHONY: all platform synth floorplan place resize cts grt route eco final ir check-floorplan check-final fourstate check-gds-layers scan-shift ci signoff clean-flow
+.PHONY: all platform synth floorplan place resize cts grt route eco final ir check-floorplan check-final fourstate check-gds-layers scan-shift views ci signoff clean-flow
 
 all: place
 
@@ -85,15 +88,30 @@ grt: cts
 	$(call stage,grt,cat $(STAMPS)/cts flow/route_layers.tcl; $(call settings_to,Detailed route),$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
 route: grt
-	$(call stage,route,cat $(STAMPS)/grt; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,cat $(STAMPS)/grt; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing repair on the routed database; it rewrites 5_route.odb from the
 # route stage's 5_3_fillcell.odb
 eco: route
-	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl,$(RESULTS)/5_route.odb,$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl,$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 final: eco
 	$(call stage,final,cat $(STAMPS)/eco flow/config.mk,$(RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+VIEWS_DIR := $(abspath $(BUILD))/views
+VIEWS_RUN  = AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(RESULTS)/6_final.odb \
+	SPEF=$(RESULTS)/6_final.spef VIEWS=$(VIEWS_DIR) $(OPENROAD) scripts/views.tcl
+
+# Abstract, netlist, constraints and copies, then one session for each
+# corner's timing model
+views: final
+	CORNER=        $(VIEWS_RUN) 2>&1 | tee $(FLOW_DIR)/views_$(VARIANT).log; exit $${PIPESTATUS[0]}
+	CORNER=slow    $(VIEWS_RUN) 2>&1 | tee $(FLOW_DIR)/views_slow_$(VARIANT).log; exit $${PIPESTATUS[0]}
+	CORNER=typical $(VIEWS_RUN) 2>&1 | tee $(FLOW_DIR)/views_typical_$(VARIANT).log; exit $${PIPESTATUS[0]}
+	CORNER=fast    $(VIEWS_RUN) 2>&1 | tee $(FLOW_DIR)/views_fast_$(VARIANT).log; exit $${PIPESTATUS[0]}
 
 # ============================================================================
 # Checks on the placed design
@@ -165,6 +183,7 @@ signoff: final
 	step check-gds-layers $(MAKE) --no-print-directory check-gds-layers; \
 	step fourstate $(MAKE) --no-print-directory fourstate; \
 	step scan-shift $(MAKE) --no-print-directory scan-shift; \
+	step views $(MAKE) --no-print-directory views; \
 	echo "make signoff: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -392,6 +392,30 @@ and of a snapshot handshake, hash collisions and replay, slice edges,
 window edges with a 4,320-line picture, the register map and a starved
 pixel link. The design review table names the run that covers each
 finding. The mutant check passes; the surviving mutants are listed in
-``tb/survivors.rst``. Coverage, gate-level simulation, the scan shift
-simulation and the four-state Icarus run have not been run yet.
+``tb/survivors.rst``. Coverage of all runs together is 98.9% of lines
+and 98.3% of branches. The upper halves of the long slice and clamp
+counters, the default arms of state decodes and one register-port race
+are not reached.
+
+Two project scripts cover what the sign-off command does not simulate.
+``scripts/fourstate.sh`` (``make fourstate``, in CI) runs the RTL in
+Icarus Verilog 13 from unknown state through minimum-length resets and
+requires every one-bit output (``desc_ready``, ``pix_ready``,
+``ref_ready``, ``res_valid``, ``reg_ack``) to be known in each of the
+next 400 ``clk_core`` cycles. Icarus 12 rejects a constant function in
+``amvr_hash``, so version 13 is required. ``scripts/scan_shift.sh``
+(``make scan-shift``) builds the final netlist in Verilator with cell
+models read from the kit's Liberty files, shifts at 200 MHz with
+``scan_en`` and ``test_mode`` high, measures each chain's length and
+inversion, and checks a pattern longer than the longest chain through
+every one of the 48 chains and that the chain lengths add up to the
+netlist's scan flops.
+
+The block's clock gates and bank clocks are checked by the sign-off
+command on the layout. The RTL is known to misbehave outside the
+specified clocks: with ``clk_core`` slower than ``clk_reg`` (a period of
+5 ns or more) the assertion on the committed set in ``amvr_regs`` fires
+in ``test=sweep_commit``, because the committed set is cleared two
+``clk_reg`` cycles after the register reset, which assumes the faster
+core clock. The specification's clocks never meet this case.
 

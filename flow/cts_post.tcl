@@ -111,9 +111,16 @@ foreach clock_pin $::amvr_bank_clock_pins {
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
+# Both repairs are bounded: setup on the worst tenth of the violating
+# endpoints, and hold with at most 5% more cells. Misses of hundreds of
+# picoseconds come from the tree's skew between gated and free branches,
+# which buffering cannot remove, and an unbounded repair ran for more
+# than an hour on them.
 report_worst_slack -max
 report_worst_slack -min
-repair_timing_helper
+report_tns
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -skip_last_gasp -max_iterations 1500 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
 detailed_placement
 check_placement -verbose
 global_connect

@@ -55,9 +55,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Bounded like the repair after the tree, so that one round ends in time
 remove_fillers
-repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
-repair_timing -hold  -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp -max_iterations 1000 -verbose
+repair_timing -hold  -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
 
 foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]] || [lindex [dict get $before [$inst getName]] 0] ne [[$inst getMaster] getName]} {

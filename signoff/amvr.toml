@@ -7,6 +7,9 @@
 include = "signoff/amvr.limits.toml"
 design  = "design.json"
 
+# At about 180,000 cells every tool takes several times its default time
+patience = 4
+
 [files]
 synth = "build/flow/results/asap7/amvr/base/1_2_yosys.v"
 odb   = "build/flow/results/asap7/amvr/base/6_final.odb"
@@ -47,6 +50,30 @@ stage  = "layout"
 reason = "scan flops replace the flops after synthesis and the chains are stitched in placement, so the scan ports only stand in the RTL"
 
 # ----------------------------------------------------------------------------
+# Unused port bits
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[6]", "desc_data[7]", "desc_data[30]", "desc_data[31]", "desc_data[32]", "desc_data[33]",
+          "desc_data[34]", "desc_data[35]", "desc_data[36]", "desc_data[37]", "desc_data[38]", "desc_data[39]",
+          "desc_data[40]", "desc_data[41]", "desc_data[42]", "desc_data[43]", "desc_data[44]", "desc_data[45]",
+          "desc_data[46]", "desc_data[47]", "desc_data[48]", "desc_data[49]", "desc_data[50]", "desc_data[51]",
+          "desc_data[52]", "desc_data[53]", "desc_data[54]", "desc_data[55]", "desc_data[56]", "desc_data[57]",
+          "desc_data[58]", "desc_data[59]", "desc_data[60]", "desc_data[61]", "desc_data[62]", "desc_data[63]"]
+reason = "reserved descriptor bits, which the interface specification requires to be 0 and the design ignores"
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]",
+          "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest register field is 20 bits, so write data bits 31 to 20 are ignored"
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[95]"]
+reason = "bit 95 of both record types is reserved and always 0"
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The supply pins are M7 boxes at the north and south ends of every M7 strap
@@ -77,7 +104,7 @@ reason = "four-phase handshake requests and acknowledges, each through amvr_sync
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_core_reset.stage2", "u_reg_reset.stage2"]
+from   = ["u_core_reset.stage3", "u_reg_reset.stage3"]
 reason = "each domain sees the other's synchronized reset through amvr_sync"
 
 [[crossing]]
