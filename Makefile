@@ -85,7 +85,7 @@ cts: resize
 	$(call stage,cts,cat $(STAMPS)/resize flow/cts_pre.tcl flow/cts_post.tcl constraints/amvr_flow.sdc constraints/amvr_func.sdc; $(call settings_to,Global route),$(RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
 
 grt: cts
-	$(call stage,grt,cat $(STAMPS)/cts flow/route_layers.tcl; $(call settings_to,Detailed route),$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
+	$(call stage,grt,cat $(STAMPS)/cts flow/global_route_pre.tcl; $(call settings_to,Detailed route),$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
 route: grt
 	$(call stage,route,cat $(STAMPS)/grt; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

@@ -86,12 +86,15 @@ export POST_CTS_TCL           = $(AMVR_ROOT)/flow/cts_post.tcl
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-export PRE_GLOBAL_ROUTE_TCL         = $(AMVR_ROOT)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL         = $(AMVR_ROOT)/flow/global_route_pre.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The router's later passes only shave the last markers; at this size each
+# pass over the whole strip costs minutes, so routing stops after 30.
+export DETAILED_ROUTE_END_ITERATION = 30
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,31 @@
+# ============================================================================
+# global_route_pre.tcl -- scan enable tree and layer capacity before routing
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+# scan_en is a constant in the functional SDC, so placement's repair left it
+# one net of 31,612 pins, which stalled the router's overflow passes. The
+# flow SDC leaves it free from the tree on, so repair_design buffers it here.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
+global_connect
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+set_routing_layers -signal M2-M7
+set_routing_layers -clock  M4-M7
+
+# The straps already block their tracks on M5 to M7, so those layers keep
+# the stock reduction. M2 carries the followpins and most pin access.
+set_global_routing_layer_adjustment M2    0.50
+set_global_routing_layer_adjustment M3    0.30
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# Timing is repaired after the tree and on the routed database, not at
+# global route, to bound the run time at this size.
+set ::env(SKIP_INCREMENTAL_REPAIR) 1
