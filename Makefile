@@ -91,12 +91,16 @@ route: grt
 	$(call stage,route,cat $(STAMPS)/grt; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Timing repair on the routed database; it rewrites 5_route.odb from the
-# route stage's 5_3_fillcell.odb
+# route stage's 5_3_fillcell.odb. With ECO=1 the finishing stage starts
+# from its result; the default finishes the routed database as it is.
+ECO ?= 0
+FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
+
 eco: route
 	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl,$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
-final: eco
-	$(call stage,final,cat $(STAMPS)/eco flow/config.mk,$(RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
+final: $(FINAL_FROM)
+	$(call stage,final,cat $(STAMPS)/$(FINAL_FROM) flow/config.mk,$(RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # ============================================================================
 # Hand-off views

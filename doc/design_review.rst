@@ -106,8 +106,11 @@ stages.
        corner, which costs thousands of buffers.
      - medium
      - The banks' clock pins arrive as a group about 40 ps ahead of the
-       registers around them; hold buffers count in the cell total.
-     - hold at the fast corner in sign-off; cell count after repair
+       registers around them; hold buffers count in the cell total. Each
+       bank has its own clock buffer on the free register tree, chosen
+       for an arrival 40 ps before the registers' mean.
+     - run 06: banks 0 to 53 ps ahead of the mean at SS after the tree
+       (``flow/cts_post.tcl`` log); hold at the fast corner in sign-off
    * - R11
      - A 36-bit cost read as two words across a carry is 2^32 wrong, and
        the two costs come from different moments.

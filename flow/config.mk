@@ -92,9 +92,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router's later passes only shave the last markers; at this size each
-# pass over the whole strip costs minutes, so routing stops after 30.
-export DETAILED_ROUTE_END_ITERATION = 30
+# Routing stops before the first stubborn-tiles pass. At this size that
+# pass grew from 25 to over 46 GB on 14 threads and was killed, while the
+# guide passes before it had brought the markers from 88,401 to 71.
+export DETAILED_ROUTE_END_ITERATION = 11
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # ----------------------------------------------------------------------------
