@@ -8,12 +8,13 @@ Runs
 ================
 
 Each run that decided something has a record in this folder. The table
-gives the stage each reached and its main figures. Timing is setup at SS
-with placement parasitics, read by OpenSTA on the placed database; hold
-has no meaning before the clock tree and was not measured. Overflow is
-the global placer's final density overflow; no run has been routed, so
-there is no routing overflow or DRC count yet. Area is the standard-cell
-area after placement, banks excluded.
+gives the stage each reached and its main figures. For runs 02 to 04,
+timing is setup at SS with placement parasitics, read by OpenSTA on the
+placed database, and overflow is the global placer's final density
+overflow. For run 06, timing is the sign-off command's worst slack at SS
+(setup) and FF (hold) in ``func`` with extracted parasitics, overflow is
+the global router's, and DRC is the detailed router's remaining markers.
+Area is the standard-cell area after placement, banks excluded.
 
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (um2)
@@ -22,13 +23,22 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 02    ba505f1   placement    -332.8    -255,614   --     0.099      --    27,525
 03    d1f2969   placement    -148.5    -218       --     0.099      --    27,655
 04    7478707   placement    -13.2     -73        --     0.099      --    27,779
+05    657aa1f   clock tree   --        --         --     --         --    --
+06    c2db257   GDS          -223.5    -82,190    -88.5  0          71    --
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
+
+Run 05 stopped twice before global routing and has no figures of its own.
+Run 06's cell area is not in the table, because its floorplan check counts
+the filler cells of the final database as cells.
 
 Run 01's area is the synthesized cell area less the banks (38,672 less
 14,045 um2).
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
-``03_timing_rework.rst`` and ``04_final_placement.rst``. ``placed.png``
+``03_timing_rework.rst``, ``04_final_placement.rst``,
+``05_first_clock_tree.rst`` and ``06_first_full_pass.rst``.
+``routed.png`` is the GDS of run 06 (M2 to M7, drawn by
+``scripts/gds_picture.py``). ``placed.png``
 is the placement of run 04
 and ``placed_run02.png`` that of run 02, both drawn by
 ``scripts/picture.py`` from an instance dump of ``scripts/dump_cells.tcl``:

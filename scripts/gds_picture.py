@@ -15,6 +15,15 @@ width = int(sys.argv[4]) if len(sys.argv) > 4 else 2000
 view = lay.LayoutView()
 view.load_layout(layout_file, True)
 view.load_layer_props(layer_file)
+# Only the routing metals M2 to M7 are drawn; the implant and well layers
+# of the cells would cover them. The numbers are the kit's GDS layers.
+shown = {20, 30, 40, 50, 60, 70}
+layer = view.begin_layers()
+while not layer.at_end():
+    properties = layer.current()
+    properties.visible = properties.source_layer in shown
+    layer.next()
+
 view.max_hier()
 view.zoom_fit()
 
