@@ -14,58 +14,85 @@ quarter-pel rings, scoring each candidate by 8x8 Hadamard SATD with an
 integer-only vector flag and a re-encode request. It is built in ASAP7 on
 a reduced seven-layer stack (M1 to M7) for 1.0 GHz at the slow corner.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The picture shows the placement of run 04 (`runs/placed.png`): banks in
-orange, flip-flops coloured by unit (blue interpolator, red SATD engines,
-green region buffers, cyan scheduler), other cells grey.
+The picture is the GDS of run 06 (`runs/routed.png`, drawn by
+`scripts/gds_picture.py` with the kit's layer colours): the twelve north
+banks, the eight hash banks on the south edge, and the cells and wiring
+between them.
 
-The block is **not signed off**. It has been taken through global
-placement; the clock tree, scan stitching, routing, GDS and the full
-`signoff` run are not built yet. The table gives each target of the
-specification against what was measured, with the run and commit that
-measured it. Open items stand in `signoff/pending`.
+The block is **not signed off**. Run 06 is the first pass through the
+clock tree, routing and GDS, and its sign-off run fails on timing, IR
+drop, size and other checks that `signoff/pending` lists with their
+figures. The table gives each target of the specification against what
+was measured, with the run and commit that measured it.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | WNS -13.2 ps, TNS -73 ps, 8 endpoints, at global placement with placement parasitics | run 04, 7478707 | within 5% at placement; not routed |
-| Register clock 250 MHz | no violating `clk_reg` path at placement | run 04, 7478707 | met at placement |
-| Hold 8 ps at SS and FF | not measured (no clock tree) | -- | not run |
-| Modes `func` and `shift`, full scan, clock gating | both SDCs pass the early sign-off; 31,467 scan flops, 144 clock gates; chains not stitched | run 04, 7478707 | partly |
-| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | in both SDCs, early sign-off `sdc` 21 of 21 | run 04, 7478707 | constraints met, not timed on layout |
-| Starting utilization 48% | 48.06% at floorplan | run 04, 7478707 | met |
-| SLVT at most 28% of cells | 7.0% | run 04, 7478707 | met at placement |
-| Static IR drop at most 3% per rail | 18.48% (VDD), 18.28% (VSS), default activity, 275.5 mW | run 03, d1f2969 | open |
-| Grid straps at most 25% of M6 and M7 tracks | M6 23.2%, M7 24.8% | run 04, 7478707 | met |
-| No shape on M8, M9, V7 or V8 | platform holds M1 to M7 only; no GDS yet | run 03, d1f2969 | open (no GDS) |
-| Slice cost accumulation in one cycle | one-cycle 36-bit accumulation, bench passes | `test=workload`, 7478707 | met in RTL |
-| Slice decision at most 8 cycles after the last SATD | 8 cycles, RTL assertion; slice-end record at most 7 cycles after the last block record in every run | bench, 7478707 | met in RTL |
-| Block interval (36 cycles at six engines, 52 at four) | 51.05 cycles at four engines | `test=workload`, 7478707 | 52 met; the locked 36 open |
-| CTU stream at most 64 cycles per block | 59.25 | `test=workload`, 7478707 | met |
-| About 50,000 instances | 172,353 synthesized cells (run 04); 161,220 without buffers and ties in run 03 | run 04, 7478707 | open |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack -223.5 ps at SS with extracted parasitics, 1,456 of 64,528 endpoints, TNS -82.2 ns (-7.5 ps at TT, met at FF) | run 06, c2db257 | open |
+| Register clock 250 MHz | every setup miss of the sign-off run is on `clk_core`; the register port outputs have over 1.9 ns of slack at global route | run 06, c2db257 | met |
+| Hold 8 ps at SS and FF | worst hold slack -45.9 ps at SS (14 endpoints) and -88.5 ps at FF (144 endpoints) in `func`; -74.9 ps at SS in `shift` | run 06, c2db257 | open |
+| Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF; 31,467 scan flops in 48 chains, all shifted at 200 MHz in the scan shift simulation; 144 clock gates | run 06, c2db257 | shift setup -2.24 ns from a constraint fault of the shift SDC (reset pins against the crossing bound); open |
+| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | both SDCs pass the early sign-off (`sdc`, run 04); port registers behind clock gates sit up to 180 ps after the mean clock arrival that the budgets count from | run 06, c2db257 | open |
+| Starting utilization 48% | 48.09% at floorplan, fixed at RTL freeze | run 06, c2db257 | met |
+| SLVT at most 28% of cells | 9.1% (17,214 of 189,560 cells) | run 06, c2db257 | met |
+| Static IR drop at most 3% per rail | 51% worst (324 mV) on VDD in the flow's final report at its default activity; the sign-off `ir` figure at the workload's power is in the run record | run 06, c2db257 | open |
+| Grid straps at most 25% of M6 and M7 tracks | M6 23.2%, M7 24.8% | run 06, c2db257 | met |
+| No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) | run 06, c2db257 | met |
+| Slice cost accumulation in one cycle | one-cycle 36-bit accumulation, RTL assertion, every bench run and both netlists (`gatesim`) | bench, da0444f | met in RTL and netlists |
+| Slice decision at most 8 cycles after the last SATD | 8 cycles, RTL assertion; every bench run and both netlists | bench, da0444f | met in RTL and netlists |
+| Block interval (36 cycles at six engines, 52 at four) | 51.05 cycles at four engines | `test=workload`, da0444f | 52 met; the locked 36 open |
+| CTU stream at most 64 cycles per block | 59.25 | `test=workload`, da0444f | met |
+| About 50,000 instances | about 173,070 synthesized cells, 161,530 without buffers and ties (sign-off `size`) | run 06, da0444f | open |
+
+## RTL freeze
+
+The RTL is frozen at commit da0444f, and the starting utilization of 48%
+with it. Every later change to `rtl/` needs a reason from a report, a
+review or a failing test, given in its commit message.
 
 ## Building
 
 | Command | Result |
 |---|---|
 | `make platform` | the seven-layer technology set-up under `build/` |
-| `make synth`, `make floorplan`, `make place` | the flow through global placement |
+| `make synth`, `floorplan`, `place` | the flow through global placement, with the scan chains stitched |
+| `make resize`, `cts`, `grt`, `route` | repair, clock tree, global and detailed routing |
+| `make final` | fill, final database, netlist, SPEF and GDS (`ECO=1` starts from `make eco`) |
+| `make eco` | bounded timing repair on the routed database (not yet run on a routed design) |
+| `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC, SPEF, GDS |
+| `make signoff` | everything above from a clean checkout, `signoff run signoff/amvr.toml` and the project checks |
 | `make ir` | static drop at placement (`analyze_power_grid`) |
-| `make check-floorplan` | placed design held to the floorplan, scan and Vt targets |
+| `make check-floorplan`, `check-final` | placed or final design held to the floorplan, scan, Vt and strap targets |
+| `make fourstate` | four-state Icarus run after reset |
+| `make scan-shift` | scan shift simulation through every chain of the final netlist |
+| `make check-gds-layers` | no shape on M8, M9, V7 or V8 in the final GDS |
 | `make ci` | what CI runs (`.ci/run` calls it) |
 
 The test command is `make ci`. It runs `signoff run signoff/amvr.toml
---only lock,design,bench,mutants`, the flow through global placement, the
-early sign-off on the placed database and the floorplan check.
+--only lock,design,bench,coverage,mutants`, the four-state run, the flow
+through global placement, the early sign-off on the placed database and
+the floorplan check.
 
 The project needs the installed tools: `signoff` (the sign-off command,
 which is the project's sign-off), OpenROAD-flow-scripts with OpenROAD and
-Yosys (with its built-in slang front end), Verilator and Python 3 with
-NumPy, and the ASAP7 kit of the flow. `build/` is made by the first
-command and holds every result. `python3 tests/cases/make_cases.py`
-rewrites the committed bench cases from the reference model
-(`model/amvr_model.py`); `scripts/dump_cells.tcl` and
-`scripts/picture.py` draw the layout picture.
+Yosys (with its built-in slang front end), Verilator, Icarus Verilog 13
+(version 12 rejects a constant function in `amvr_hash`), KLayout with its
+Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 kit of
+the flow. `build/` is made by the first command and holds every result.
+`python3 tests/cases/make_cases.py` rewrites the committed bench cases
+from the reference model (`model/amvr_model.py`).
+
+The specification's targets that the sign-off command does not measure
+are covered by project scripts: the SLVT share, strap share, utilization,
+pin sides and scan chains (`scripts/check_floorplan.tcl`), the M8 to V8
+check (`scripts/check_gds_layers.py`), the four-state run
+(`scripts/fourstate.sh`) and the scan shift simulation
+(`scripts/scan_shift.sh`). The one-cycle slice accumulation and the
+eight-cycle slice decision are RTL assertions that every bench run
+checks. The SDCs set no `set_max_transition -clock_path`, so there is no
+own clock-path slew check; the sign-off `clocks` check reads clock-pin
+slew.
 
 `SATD_ENGINES` is 4. Every engine count synthesizes far above the planned
 50,000 cells (run 01), so the count nearest the plan was taken, and the
@@ -78,6 +105,7 @@ block interval is held to the specification's figure for four engines.
 | `doc/spec.rst` | design specification: clocks, memories, units, throughput, timing plan, floorplan, power grid |
 | `doc/interface.rst` | ports, links, records, register map, resets, ordering |
 | `doc/design_review.rst` | review findings, fixes and their cover |
+| `doc/integration.rst` | hand-off notes: pins, feed points, clocks, resets, scan, timing views |
 | `runs/` | run table and records |
 | `signoff/pending` | open sign-off items with their figures |
 | `tb/survivors.rst` | mutants that the bench does not catch |
