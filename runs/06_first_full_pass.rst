@@ -166,3 +166,9 @@ delay, and the 1000 ps crossing bound of the shift SDC then reads
 The scan shift simulation passed on the final netlist (48 chains, 725-bit
 pattern, all 31,467 scan flops), and the GDS holds no shape on M8, M9,
 V7 or V8.
+
+The static drop at the workload's power passes the specification's 3%:
+2.52% (17.6 mV) on VDD and 2.46% on VSS at TT (0.7 V), fed at the 206 M7
+pin shapes of each net. The flow's own 51% comes from its default
+activity, far above the workload's. Sign-off traced two shorts between
+the supplies and signal nets, where the router stopped with markers left.

@@ -22,8 +22,8 @@ banks, the eight hash banks on the south edge, and the cells and wiring
 between them.
 
 The block is **not signed off**. Run 06 is the first pass through the
-clock tree, routing and GDS, and its sign-off run fails on timing, IR
-drop, size and other checks that `signoff/pending` lists with their
+clock tree, routing and GDS, and its sign-off run fails on timing, LVS,
+size and other checks that `signoff/pending` lists with their
 figures. The table gives each target of the specification against what
 was measured, with the run and commit that measured it.
 
@@ -36,7 +36,7 @@ was measured, with the run and commit that measured it.
 | Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | both SDCs pass the early sign-off (`sdc`, run 04); port registers behind clock gates sit up to 180 ps after the mean clock arrival that the budgets count from | run 06, c2db257 | open |
 | Starting utilization 48% | 48.09% at floorplan, fixed at RTL freeze | run 06, c2db257 | met |
 | SLVT at most 28% of cells | 9.1% (17,214 of 189,560 cells) | run 06, c2db257 | met |
-| Static IR drop at most 3% per rail | 51% worst (324 mV) on VDD in the flow's final report at its default activity; the sign-off `ir` figure at the workload's power is in the run record | run 06, c2db257 | open |
+| Static IR drop at most 3% per rail | 2.52% (17.6 mV) on VDD and 2.46% on VSS at TT with the workload's activity, fed at the 206 M7 pin shapes of each net (sign-off `ir`); the flow's own analysis at its default activity reads 51% | run 06, c2db257 | met |
 | Grid straps at most 25% of M6 and M7 tracks | M6 23.2%, M7 24.8% | run 06, c2db257 | met |
 | No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) | run 06, c2db257 | met |
 | Slice cost accumulation in one cycle | one-cycle 36-bit accumulation, RTL assertion, every bench run and both netlists (`gatesim`) | bench, da0444f | met in RTL and netlists |
