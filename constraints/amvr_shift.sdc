@@ -103,3 +103,23 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Unrelated clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+
+# ----------------------------------------------------------------------------
+# Reset pins into the other domain
+# ----------------------------------------------------------------------------
+# With test_mode high each reset pin also reaches the other domain's reset
+# synchronizer. Its input delay (2000 ps) counts from its own clock's mean
+# register arrival, which -ignore_clock_latency leaves in, so the crossing
+# bound there is the same 1000 ps of wire after the input delay and that
+# arrival. A session with several corners uses the slow one.
+proc amvr_mean_arrival {clock} {
+    if {[catch {mean_clock_arrival $clock} arrival]} {
+        set arrival [mean_clock_arrival $clock slow]
+    }
+    return $arrival
+}
+
+# The core reset pin into the register side's synchronizer.
+set_max_delay [expr {3000 + [amvr_mean_arrival clk_core]}] -ignore_clock_latency -from [amvr_ports rst_core_n input] -to [get_clocks clk_reg]
+# The register reset pin into the core side's synchronizer.
+set_max_delay [expr {3000 + [amvr_mean_arrival clk_reg]}] -ignore_clock_latency -from [amvr_ports rst_reg_n input] -to [get_clocks clk_core]

@@ -161,7 +161,10 @@ launch and capture sit on different gated branches. The shift-mode setup
 miss is a constraint fault: with ``test_mode`` high the reset pins reach
 the other domain's reset synchronizer, an input with a 2.0 ns input
 delay, and the 1000 ps crossing bound of the shift SDC then reads
--2.24 ns. It is not a layout path.
+-2.24 ns. It is not a layout path. The shift SDC now gives the two reset
+pins a bound of their own into the other domain (1000 ps of wire after
+the input delay and the mean arrival); the early sign-off passes with it,
+and the layout has not been timed with it yet.
 
 The scan shift simulation passed on the final netlist (48 chains, 725-bit
 pattern, all 31,467 scan flops), and the GDS holds no shape on M8, M9,
