@@ -136,9 +136,30 @@ Sign-off
 
 The sign-off command ran in six groups side by side, each with its own
 out folder, on the final database of this run (``make signoff`` runs the
-same checks in one command). The decks group (``drc``, ``lvs``) was
+same checks in one command). The decks group (``drc``, ``lvs``) was first
 killed by the kernel's out-of-memory handler while the timing and layout
-groups held most of the memory, so DRC and LVS have not run.
+groups held most of the memory, and ran again once they had shrunk: the
+kit's DRC deck passes on the GDS (3 of 3 items), and LVS finds the two
+shorts below.
+
+========================================= ==============================
+Group                                     Result
+========================================= ==============================
+bench, coverage, mutants, lock            pass
+gatesim (synthesized and final netlists)  pass, 24 of 24 runs
+equiv, structure, crossings               pass
+rtl                                       fail, 6,824 unpaired registers
+placement, grid, macros, power, ir        pass
+drc                                       pass
+lvs                                       fail, 2 supply shorts
+slack, electrical                         fail
+parasitics, corners                       pass
+size, goals                               fail, listed before run 06
+========================================= ==============================
+
+The ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks on the
+layout and the ``routing`` check had not finished when this record was
+written; the early sign-off of the same constraints passes.
 
 Timing with extracted parasitics, worst slack in each mode and corner
 (ns):
