@@ -152,14 +152,21 @@ rtl                                       fail, 6,824 unpaired registers
 placement, grid, macros, power, ir        pass
 drc                                       pass
 lvs                                       fail, 2 supply shorts
-slack, electrical                         fail
-parasitics, corners                       pass
+slack, electrical, clocks                 fail
+parasitics, corners, sdc                  pass
+constrained, exceptions                   pass
 size, goals                               fail, listed before run 06
 ========================================= ==============================
 
-The ``clocks``, ``sdc``, ``constrained`` and ``exceptions`` checks on the
-layout and the ``routing`` check had not finished when this record was
-written; the early sign-off of the same constraints passes.
+The ``clocks`` check fails on port register skew, as the tree stage
+foretold, and on the clock-pin slew of a few interpolator registers:
+
+::
+
+   fail port_skew/func/SS/clk_core: 0.10792 ns (at most 0.05), u_pix_link.arrived_data[50]$_DFF_P_/CLK at 0.8041, mean 0.6962; 185 of 353 port registers over
+   fail slew/func/TT: 227.72 ps (at most 60), u_sched.u_interp.a_words[191]$_DFF_P_/CLK; 30 of 31467 pins over
+
+The ``routing`` check had not finished when this record was written.
 
 Timing with extracted parasitics, worst slack in each mode and corner
 (ns):

@@ -33,7 +33,7 @@ was measured, with the run and commit that measured it.
 | Register clock 250 MHz | every setup miss of the sign-off run is on `clk_core`; the register port outputs have over 1.9 ns of slack at global route | run 06, c2db257 | met |
 | Hold 8 ps at SS and FF | worst hold slack -45.9 ps at SS (14 endpoints) and -88.5 ps at FF (144 endpoints) in `func`; -74.9 ps at SS in `shift` | run 06, c2db257 | open |
 | Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF; 31,467 scan flops in 48 chains, all shifted at 200 MHz in the scan shift simulation; 144 clock gates | run 06, c2db257 | shift setup -2.24 ns from a fault of the shift SDC (reset pins against the crossing bound), fixed in 5a53db2 and not yet timed on the layout; open |
-| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | both SDCs pass the early sign-off (`sdc`, run 04); port registers behind clock gates sit up to 180 ps after the mean clock arrival that the budgets count from | run 06, c2db257 | open |
+| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained` and `exceptions` pass on the layout; port registers sit up to 108 ps from the mean clock arrival at SS, against 50 ps (`clocks`, 185 of 353 over) | run 06, c2db257 | open |
 | Starting utilization 48% | 48.09% at floorplan, fixed at RTL freeze | run 06, c2db257 | met |
 | SLVT at most 28% of cells | 9.1% (17,214 of 189,560 cells) | run 06, c2db257 | met |
 | Static IR drop at most 3% per rail | 2.52% (17.6 mV) on VDD and 2.46% on VSS at TT with the workload's activity, fed at the 206 M7 pin shapes of each net (sign-off `ir`); the flow's own analysis at its default activity reads 51% | run 06, c2db257 | met |
