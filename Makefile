@@ -19,7 +19,12 @@ LOGS         := $(FLOW_DIR)/logs/asap7/amvr/$(VARIANT)
 PLACED       := $(RESULTS)/3_3_place_gp.odb
 
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
-DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# Synthesis maps to plain flops, which the floorplan swaps for scan flops.
+# From then on the resizer may size the rising-edge scan flops, since a
+# chain's first flop often drives long wires.
+DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
 # Checks of the sign-off command that CI runs
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -70,10 +75,10 @@ platform:
 	$(call stage,platform,cat flow/platform.tcl $(addprefix $(FLOW_HOME)/platforms/asap7/,lef/asap7_tech_1x_201209.lef setRC.tcl rcx_patterns.rules openRoad/make_tracks.tcl config.mk KLayout/asap7.lyt),$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,tclsh flow/platform.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR))
 
 synth: platform
-	$(call stage,synth,cat $(STAMPS)/platform $(RTL_FILES) constraints/amvr_func.sdc; echo "$(DONT_USE)"; $(call settings_to,Floorplan),$(RESULTS)/1_synth.odb,$(ORFS) do-yosys-canonicalize do-yosys do-1_synth && $(sdc_matches))
+	$(call stage,synth,cat $(STAMPS)/platform $(RTL_FILES) constraints/amvr_func.sdc; echo "$(DONT_USE_SYNTH)"; $(call settings_to,Floorplan),$(RESULTS)/1_synth.odb,$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth && $(sdc_matches))
 
 floorplan: synth
-	$(call stage,floorplan,cat $(STAMPS)/synth flow/pins.tcl flow/plan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/scan_flops.tcl flow/check_constraints.tcl flow/pdn.tcl; $(call settings_to,Placement),$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
+	$(call stage,floorplan,cat $(STAMPS)/synth flow/pins.tcl flow/plan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/scan_flops.tcl flow/check_constraints.tcl flow/pdn.tcl; echo "$(DONT_USE)"; $(call settings_to,Placement),$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
 
 place: floorplan
 	$(call stage,place,cat $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_connect.tcl; $(call settings_to,Resizing),$(PLACED),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
@@ -82,7 +87,7 @@ resize: place
 	$(call stage,resize,cat $(STAMPS)/place; $(call settings_to,Clock tree),$(RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts: resize
-	$(call stage,cts,cat $(STAMPS)/resize flow/cts_pre.tcl flow/cts_post.tcl constraints/amvr_flow.sdc constraints/amvr_func.sdc; $(call settings_to,Global route),$(RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
+	$(call stage,cts,cat $(STAMPS)/resize flow/cts_pre.tcl flow/clock_balance.tcl flow/cts_post.tcl constraints/amvr_flow.sdc constraints/amvr_func.sdc; $(call settings_to,Global route),$(RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
 
 grt: cts
 	$(call stage,grt,cat $(STAMPS)/cts flow/global_route_pre.tcl; $(call settings_to,Detailed route),$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
@@ -174,7 +179,11 @@ ci:
 	[ $$failed -eq 0 ]
 
 # The whole build from a clean checkout, the sign-off command and the
-# project's own checks; every check runs, and the last line counts them
+# project's own checks; every check runs, and the last line counts them.
+# RECORD=1 renews runs/signoff.csv from this run.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) $(if $(filter 1,$(RECORD)),--record)
+
 signoff: final
 	@passed=0; failed=0; \
 	step() { \
@@ -182,7 +191,7 @@ signoff: final
 	  if "$$@"; then passed=$$((passed + 1)); echo "SIGNOFF step $$name passed"; \
 	  else failed=$$((failed + 1)); echo "SIGNOFF step $$name FAILED"; fi; \
 	}; \
-	step signoff signoff run signoff/amvr.toml; \
+	step signoff signoff run signoff/amvr.toml $(SIGNOFF_ARGS); \
 	step check-final $(MAKE) --no-print-directory check-final; \
 	step check-gds-layers $(MAKE) --no-print-directory check-gds-layers; \
 	step fourstate $(MAKE) --no-print-directory fourstate; \

@@ -13,6 +13,14 @@ source $::env(AMVR_ROOT)/constraints/amvr_flow.sdc
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Gated branches
+# ----------------------------------------------------------------------------
+source $::env(AMVR_ROOT)/flow/clock_balance.tcl
+
+# The port budgets' reference register is chosen again at the new mean
+source $::env(AMVR_ROOT)/constraints/amvr_flow.sdc
+
+# ----------------------------------------------------------------------------
 # Bank clock buffers
 # ----------------------------------------------------------------------------
 # Each bank gets a BUFx4 beside its clock pin, fed from the ungated tree

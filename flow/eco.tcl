@@ -38,14 +38,6 @@ proc eco_report {label} {
 eco_extract $spef
 eco_report "routed"
 
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack  [sta::worst_slack_cmd min]
-if {$setup_slack >= 0 && $hold_slack >= 0} {
-    puts "eco: nothing to repair"
-    orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-    exit 0
-}
-
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -55,8 +47,17 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# Bounded like the repair after the tree, so that one round ends in time
+# The router must track the edits from the start, or the resizer's first
+# swap stops the session (signal 11 in GRouteDbCbk)
 remove_fillers
+global_route -start_incremental
+
+# The resizer cannot rebuild trees of detail-routed nets from the router's
+# guides (RSZ-0074), so it repairs on placement estimates; the extraction
+# after routing judges the result.
+estimate_parasitics -placement
+
+# Bounded like the repair after the tree, so that one round ends in time
 repair_timing -setup -setup_margin 0 -repair_tns 10 -skip_last_gasp -max_iterations 1000 -verbose
 repair_timing -hold  -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
 
@@ -86,15 +87,29 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
     }
 }
-puts "eco: [dict size $changed_nets] nets to route again"
+# Signal nets in the router's last markers are routed again too
+set markers [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set marked 0
+foreach line [split [read $markers] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+        if {$net eq "NULL" || [$net isSpecial] || [dict exists $changed_nets [$net getName]]} continue
+        dict set changed_nets [$net getName] $net
+        incr marked
+    }
+}
+close $markers
+puts "eco: [dict size $changed_nets] nets to route again, $marked of them from the router's markers"
 
-global_route -start_incremental
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
