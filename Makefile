@@ -75,7 +75,7 @@ platform:
 	$(call stage,platform,cat flow/platform.tcl $(addprefix $(FLOW_HOME)/platforms/asap7/,lef/asap7_tech_1x_201209.lef setRC.tcl rcx_patterns.rules openRoad/make_tracks.tcl config.mk KLayout/asap7.lyt),$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,tclsh flow/platform.tcl $(FLOW_HOME)/platforms/asap7 $(PLATFORM_DIR))
 
 synth: platform
-	$(call stage,synth,cat $(STAMPS)/platform $(RTL_FILES) constraints/amvr_func.sdc; echo "$(DONT_USE_SYNTH)"; $(call settings_to,Floorplan),$(RESULTS)/1_synth.odb,$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth && $(sdc_matches))
+	$(call stage,synth,cat $(STAMPS)/platform $(RTL_FILES) constraints/amvr_func.sdc flow/synth_memories.tcl; echo "$(DONT_USE_SYNTH)"; $(call settings_to,Floorplan),$(RESULTS)/1_synth.odb,$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys do-1_synth && $(sdc_matches))
 
 floorplan: synth
 	$(call stage,floorplan,cat $(STAMPS)/synth flow/pins.tcl flow/plan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/scan_flops.tcl flow/check_constraints.tcl flow/pdn.tcl; echo "$(DONT_USE)"; $(call settings_to,Placement),$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)

@@ -28,6 +28,9 @@ export SYNTH_ARGS         = -noabc
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE     =
 
+# Unpacked arrays become flip-flops named by element and bit.
+export SYNTH_CANONICALIZE_TCL = $(AMVR_ROOT)/flow/synth_memories.tcl
+
 # ----------------------------------------------------------------------------
 # Timing corners for repair
 # ----------------------------------------------------------------------------
