@@ -139,15 +139,23 @@ if {$sized eq "NULL"} {
     }
 }
 
+# Filler cells of a routed database are left out
 set cell_area  0.0
 set macro_area 0.0
+set fill_area  0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[amvr_plan::um [$master getWidth]] * [amvr_plan::um [$master getHeight]]}]
-    if {[$master isBlock]} { set macro_area [expr {$macro_area + $area}] } else { set cell_area [expr {$cell_area + $area}] }
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master isFiller]} {
+        set fill_area [expr {$fill_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
 }
-puts [format "info  placed utilization %.2f%% (cells %.0f um2 with taps and scan, macros %.0f um2)" \
-          [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
+puts [format "info  placed utilization %.2f%% (cells %.0f um2 with taps and scan, macros %.0f um2, fill %.0f um2 left out)" \
+          [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $fill_area]
 
 # ----------------------------------------------------------------------------
 # Banks: slots, orientation, grid and keep-outs
