@@ -52,9 +52,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# The resizer cannot rebuild trees of detail-routed nets from the router's
-# guides (RSZ-0074), so it repairs on placement estimates; the extraction
-# after routing judges the result.
+# Repair on placement estimates; the extraction after routing judges the
+# result. On run 06 the resizer still stopped after 20 moves with RSZ-0074,
+# because it builds the trees of detail-routed nets from the router's guides.
 estimate_parasitics -placement
 
 # Bounded like the repair after the tree, so that one round ends in time
