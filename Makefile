@@ -21,8 +21,12 @@ PLACED       := $(RESULTS)/3_3_place_gp.odb
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 
 # Synthesis maps to plain flops, which the floorplan swaps for scan flops.
-# From then on the resizer may size the rising-edge scan flops, since a
-# chain's first flop often drives long wires.
+# From the resize stage on the resizer may size the rising-edge scan flops,
+# since a chain's first flop often drives long wires. Global placement keeps
+# them barred: each size change re-estimates the wires of every net on the
+# flop, scan_en among them (31,604 pins before it is buffered), and with the
+# cells still clustered its timing-driven repair made no progress in 55
+# minutes on the first 1,000 nets (run 07, first start).
 DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
 
@@ -81,7 +85,7 @@ floorplan: synth
 	$(call stage,floorplan,cat $(STAMPS)/synth flow/pins.tcl flow/plan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/scan_flops.tcl flow/check_constraints.tcl flow/pdn.tcl; echo "$(DONT_USE)"; $(call settings_to,Placement),$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
 
 place: floorplan
-	$(call stage,place,cat $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_connect.tcl; $(call settings_to,Resizing),$(PLACED),$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call stage,place,cat $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_connect.tcl; echo "$(DONT_USE_SYNTH)"; $(call settings_to,Resizing),$(PLACED),$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 resize: place
 	$(call stage,resize,cat $(STAMPS)/place; $(call settings_to,Clock tree),$(RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
