@@ -8,13 +8,13 @@
 # or moves to an earlier net of the free tree. Gates behind another gate
 # only get delay, so that no gate is bypassed.
 
-set balance_block        [ord::get_db_block]
-set balance_buffer       [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set balance_step         20.0
-set balance_tolerance    12.0
-set balance_wire_delay   0.40
-set balance_reach        150.0
-set ::balance_count      0
+set ::balance_block        [ord::get_db_block]
+set ::balance_buffer       [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set ::balance_step         20.0
+set ::balance_tolerance    12.0
+set ::balance_wire_delay   0.40
+set ::balance_reach        150.0
+set ::balance_count        0
 
 proc balance_arrival {iterm clock} {
     set pin  [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
