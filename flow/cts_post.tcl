@@ -129,7 +129,13 @@ report_worst_slack -min
 report_tns
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -skip_last_gasp -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
-detailed_placement
+# Hold buffers crowd the rows at the bank inputs. Where the legalizer's
+# default search (500 sites by 100 rows) finds no free site it fails the
+# stage (run 07: 5 of 5,806 hold buffers), so those get a wider search.
+if {[catch {detailed_placement} message]} {
+    puts "cts_post: detailed placement failed ($message); again with a 200 um by 100 um search"
+    detailed_placement -max_displacement {200 100}
+}
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -11,7 +11,11 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_design_helper
-detailed_placement
+# The same wider search as after the tree's hold repair (cts_post.tcl)
+if {[catch {detailed_placement} message]} {
+    puts "global_route_pre: detailed placement failed ($message); again with a 200 um by 100 um search"
+    detailed_placement -max_displacement {200 100}
+}
 global_connect
 
 # ----------------------------------------------------------------------------
