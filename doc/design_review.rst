@@ -110,7 +110,8 @@ stages.
        bank has its own clock buffer on the free register tree, chosen
        for an arrival 40 ps before the registers' mean.
      - run 06: banks 0 to 53 ps ahead of the mean at SS after the tree
-       (``flow/cts_post.tcl`` log); hold at the fast corner in sign-off
+       (``flow/cts_post.tcl`` log); run 07, with the balanced tree: 26 to
+       51 ps ahead of a 774.9 ps mean; hold at the fast corner in sign-off
    * - R11
      - A 36-bit cost read as two words across a carry is 2^32 wrong, and
        the two costs come from different moments.

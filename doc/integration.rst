@@ -126,9 +126,18 @@ the insertion delay of the tree at each corner as the
 pins, and the load of the pin as its capacitance
 (``build/views/amvr_slow.lib`` and the other two models).
 
+The tree builder balances the clock gates against the free registers
+only coarsely, so ``flow/clock_balance.tcl`` evens out the branches after
+it: it delays the free register tree and the early gates with buffer
+chains and moves late gates to earlier nets of the free tree. In run 07
+this put the ``clk_core`` registers at a mean of 774.9 ps at SS after the
+tree stage (placement parasitics; run 06 without it: 722.8 ps, with the
+gated groups spread from 81 ps before to 101 ps after the mean).
+
 Each of the 20 banks has its clock pin fed by a separate buffer on the
 ``clk_core`` tree, chosen so that the banks' clock arrives about 40 ps
-before the mean arrival at the registers at the slow corner. The early
+before the mean arrival at the registers at the slow corner (run 07: 26
+to 51 ps before it). The early
 edge covers most of the banks' 50 ps input hold. It is part of the tree
 inside the block and needs nothing from the chip.
 

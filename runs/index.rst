@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table
 gives the stage each reached and its main figures. For runs 02 to 04,
 timing is setup at SS with placement parasitics, read by OpenSTA on the
 placed database, and overflow is the global placer's final density
-overflow. For run 06, timing is the sign-off command's worst slack at SS
+overflow. For runs 06 and 07, timing is the sign-off command's worst slack at SS
 (setup) and FF (hold) in ``func`` with extracted parasitics, overflow is
 the global router's, and DRC is the detailed router's remaining markers.
 Area is the standard-cell area after placement, banks excluded.
@@ -25,19 +25,21 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 04    7478707   placement    -13.2     -73        --     0.099      --    27,779
 05    657aa1f   clock tree   --        --         --     --         --    --
 06    c2db257   GDS          -223.5    -82,190    -88.5  0          71    --
+07    77c7aba   GDS          -129.0    -27,550    -20.9  0          27    28,384
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
 Run 06's cell area is not in the table, because its floorplan check counts
-the filler cells of the final database as cells.
+the filler cells of the final database as cells. Run 07's is the final
+check's cell area with taps, fill left out (``make check-final``).
 
 Run 01's area is the synthesized cell area less the banks (38,672 less
 14,045 um2).
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_timing_rework.rst``, ``04_final_placement.rst``,
-``05_first_clock_tree.rst`` and ``06_first_full_pass.rst``.
-``routed.png`` is the GDS of run 06 (M2 to M7, drawn by
+``05_first_clock_tree.rst``, ``06_first_full_pass.rst`` and
+``07_balanced_tree.rst``. ``routed.png`` is the GDS of run 07 (M2 to M7, drawn by
 ``scripts/gds_picture.py``). ``placed.png``
 is the placement of run 04
 and ``placed_run02.png`` that of run 02, both drawn by

@@ -16,34 +16,34 @@ a reduced seven-layer stack (M1 to M7) for 1.0 GHz at the slow corner.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of run 06 (`runs/routed.png`, drawn by
+The picture is the GDS of run 07 (`runs/routed.png`, drawn by
 `scripts/gds_picture.py` with the kit's layer colours): the twelve north
 banks, the eight hash banks on the south edge, and the cells and wiring
 between them.
 
-The block is **not signed off**. Run 06 is the first pass through the
-clock tree, routing and GDS, and its sign-off run fails on timing, LVS,
-size and other checks that `signoff/pending` lists with their
-figures. The table gives each target of the specification against what
+The block is **not signed off**. Run 07 is the first whole run in one
+command (`make signoff` from a clean checkout), with the clock branches
+balanced after the tree, and its sign-off run fails on timing, LVS, size
+and other checks that `signoff/pending` lists with their figures. The table gives each target of the specification against what
 was measured, with the run and commit that measured it.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack -223.5 ps at SS with extracted parasitics, 1,456 of 64,528 endpoints, TNS -82.2 ns (-7.5 ps at TT, met at FF) | run 06, c2db257 | open |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack -129 ps at SS with extracted parasitics, 848 of 64,514 endpoints, TNS -27.6 ns; met at TT and FF (run 06: -223.5 ps, 1,456 endpoints) | run 07, 77c7aba | open |
 | Register clock 250 MHz | every setup miss of the sign-off run is on `clk_core`; the register port outputs have over 1.9 ns of slack at global route | run 06, c2db257 | met |
-| Hold 8 ps at SS and FF | worst hold slack -45.9 ps at SS (14 endpoints) and -88.5 ps at FF (144 endpoints) in `func`; -74.9 ps at SS in `shift` | run 06, c2db257 | open |
-| Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF; 31,467 scan flops in 48 chains, all shifted at 200 MHz in the scan shift simulation; 144 clock gates | run 06, c2db257 | shift setup -2.24 ns from a fault of the shift SDC (reset pins against the crossing bound), fixed in 5a53db2 and not yet timed on the layout; open |
-| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained` and `exceptions` pass on the layout; port registers sit up to 108 ps from the mean clock arrival at SS, against 50 ps (`clocks`, 185 of 353 over) | run 06, c2db257 | open |
+| Hold 8 ps at SS and FF | worst hold slack -22.4 ps at SS (4 endpoints) and -20.9 ps at FF (65 endpoints) in `func`, scan inputs to the chains' first flops; -79.4 ps at SS and -56.3 ps at FF (66) in `shift`, led by `rst_core_n` to its synchronizer | run 07, 77c7aba | open |
+| Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF, setup met in `shift`; 31,460 scan flops in 48 chains, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 07, 77c7aba | open (hold in `shift`) |
+| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained` and `exceptions` pass on the layout; port registers sit up to 63.9 ps from the mean clock arrival at SS, against 50 ps (`clocks`, 4 of 353 over; run 06: 108 ps, 185 over) | run 07, 77c7aba | open |
 | Starting utilization 48% | 48.09% at floorplan, fixed at RTL freeze | run 06, c2db257 | met |
-| SLVT at most 28% of cells | 9.1% (17,214 of 189,560 cells) | run 06, c2db257 | met |
+| SLVT at most 28% of cells | 10.0% (18,649 of 187,004 cells) | run 07, 77c7aba | met |
 | Static IR drop at most 3% per rail | 2.52% (17.6 mV) on VDD and 2.46% on VSS at TT with the workload's activity, fed at the 206 M7 pin shapes of each net (sign-off `ir`); the flow's own analysis at its default activity reads 51% | run 06, c2db257 | met |
-| Grid straps at most 25% of M6 and M7 tracks | M6 23.2%, M7 24.8% | run 06, c2db257 | met |
-| No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) | run 06, c2db257 | met |
+| Grid straps at most 25% of M6 and M7 tracks | M6 23.5%, M7 24.8% | run 07, 77c7aba | met |
+| No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) | run 07, 77c7aba | met |
 | Slice cost accumulation in one cycle | one-cycle 36-bit accumulation, RTL assertion, every bench run and both netlists (`gatesim`) | bench, da0444f | met in RTL and netlists |
 | Slice decision at most 8 cycles after the last SATD | 8 cycles, RTL assertion; every bench run and both netlists | bench, da0444f | met in RTL and netlists |
 | Block interval (36 cycles at six engines, 52 at four) | 51.05 cycles at four engines | `test=workload`, da0444f | 52 met; the locked 36 open |
 | CTU stream at most 64 cycles per block | 59.25 | `test=workload`, da0444f | met |
-| About 50,000 instances | about 173,070 synthesized cells, 161,530 without buffers and ties (sign-off `size`) | run 06, da0444f | open |
+| About 50,000 instances | 1.6147e+05 synthesized cells without buffers and ties (sign-off `size`; run 06: 161,530) | run 07, 77c7aba | open |
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ review or a failing test, given in its commit message.
 | `make synth`, `floorplan`, `place` | the flow through global placement, with the scan chains stitched |
 | `make resize`, `cts`, `grt`, `route` | repair, clock tree, global and detailed routing |
 | `make final` | fill, final database, netlist, SPEF and GDS (`ECO=1` starts from `make eco`) |
-| `make eco` | bounded timing repair on the routed database; on run 06 it stops in the resizer (RSZ-0074, trees of detail-routed nets are not rebuilt from the router's guides), so `make signoff` finishes from the routed database |
+| `make eco` | bounded timing repair on the routed database; on run 06 it stopped in the resizer (RSZ-0074, trees of detail-routed nets are not rebuilt from the router's guides), so `make signoff` finishes from the routed database |
 | `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC, SPEF, GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run signoff/amvr.toml -j 4` and the project checks (`RECORD=1` renews `runs/signoff.csv`) |
 | `make ir` | static drop at placement (`analyze_power_grid`) |
