@@ -218,7 +218,8 @@ Group                                     Result
 ========================================= ==============================
 lock, design, bench, coverage             pass
 structure, equiv, crossings, gatesim      pass
-placement, grid, macros, power            pass
+placement, grid, macros, power, ir        pass
+drc                                       pass
 parasitics, corners, sdc                  pass
 constrained, exceptions                   pass
 rtl                                       fail, 8 registers differ
@@ -281,4 +282,9 @@ points at a re-encoding of the scheduler's slot state by synthesis; it
 was not traced.
 
 LVS finds one short, VDD to ``_028717_``, at the router's one short
-marker.
+marker. The static drop with the workload's activity is 2.39% (16.7 mV)
+on VDD and 2.23% (15.6 mV) on VSS (``ir``, run 06: 2.52% and 2.46%).
+
+The kit's DRC deck passes on the GDS (3 of 3 items). The ``routing``
+and ``mutants`` groups, the ``goals`` check and the record (``runs/signoff.csv``) had not finished when this record was
+written, nor had the views of ``make views``.

@@ -36,7 +36,7 @@ was measured, with the run and commit that measured it.
 | Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained` and `exceptions` pass on the layout; port registers sit up to 63.9 ps from the mean clock arrival at SS, against 50 ps (`clocks`, 4 of 353 over; run 06: 108 ps, 185 over) | run 07, 77c7aba | open |
 | Starting utilization 48% | 48.09% at floorplan, fixed at RTL freeze | run 06, c2db257 | met |
 | SLVT at most 28% of cells | 10.0% (18,649 of 187,004 cells) | run 07, 77c7aba | met |
-| Static IR drop at most 3% per rail | 2.52% (17.6 mV) on VDD and 2.46% on VSS at TT with the workload's activity, fed at the 206 M7 pin shapes of each net (sign-off `ir`); the flow's own analysis at its default activity reads 51% | run 06, c2db257 | met |
+| Static IR drop at most 3% per rail | 2.39% (16.7 mV) on VDD and 2.23% (15.6 mV) on VSS with the workload's activity, fed at the 206 M7 pin shapes of each net (sign-off `ir`; run 06: 2.52% and 2.46%) | run 07, 77c7aba | met |
 | Grid straps at most 25% of M6 and M7 tracks | M6 23.5%, M7 24.8% | run 07, 77c7aba | met |
 | No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) | run 07, 77c7aba | met |
 | Slice cost accumulation in one cycle | one-cycle 36-bit accumulation, RTL assertion, every bench run and both netlists (`gatesim`) | bench, da0444f | met in RTL and netlists |
