@@ -211,7 +211,14 @@ Sign-off
 ========
 
 ``signoff run signoff/amvr.toml -j 4 --record`` on this run's results.
-The groups read before this record was written:
+The first sign-off run was stopped with the session after its ``drc``
+group; the second, from ``make signoff NUM_CORES=8 RECORD=1`` in the same
+clone at b0ef90a (records and pending rows only changed since 77c7aba, so
+every stage kept its result), ran to the end in 5,902 s:
+
+::
+
+   SIGNOFF FAIL amvr (not signed off): 20 passed; failed: record; open: size, rtl, routing, lvs, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults
 
 ========================================= ==============================
 Group                                     Result
@@ -219,13 +226,16 @@ Group                                     Result
 lock, design, bench, coverage             pass
 structure, equiv, crossings, gatesim      pass
 placement, grid, macros, power, ir        pass
-drc                                       pass
+drc, mutants                              pass
 parasitics, corners, sdc                  pass
 constrained, exceptions                   pass
-rtl                                       fail, 8 registers differ
-lvs                                       fail, 1 supply short
-slack, electrical, clocks                 fail
-size                                      fail, listed before run 06
+rtl                                       open, 8 registers differ
+lvs                                       open, 1 supply short
+routing                                   open, 27 markers
+slack, electrical, clocks                 open
+size                                      open, listed before run 06
+goals                                     open, block interval 51.05
+record                                    fail, pending row to remove
 ========================================= ==============================
 
 Timing with extracted parasitics, worst slack in each mode and corner
@@ -285,6 +295,25 @@ LVS finds one short, VDD to ``_028717_``, at the router's one short
 marker. The static drop with the workload's activity is 2.39% (16.7 mV)
 on VDD and 2.23% (15.6 mV) on VSS (``ir``, run 06: 2.52% and 2.46%).
 
-The kit's DRC deck passes on the GDS (3 of 3 items). The ``routing``
-and ``mutants`` groups, the ``goals`` check and the record (``runs/signoff.csv``) had not finished when this record was
-written, nor had the views of ``make views``.
+The kit's DRC deck passes on the GDS (3 of 3 items, on 171 of the die's
+855 windows, which the command draws). The ``routing`` group reads the
+router's 27 markers:
+
+::
+
+   fail rules/Metal_Spacing/M3: 26 in .../routing/violations.txt: VSS and net45309 at 33.885 109.644 um, VSS and net45723 at 469.557 82.596 um, VSS and net45758 at 528.345 106.944 um and 23 more
+   fail rules/Short/M3: 1 in .../routing/violations.txt: VDD and _028717_ at 246.573 69.930 um
+
+The ``mutants`` group passes (2 of 2 items) with the five survivors of
+``tb/survivors.rst`` (26, 90, 95, 98 and 105). ``goals`` holds the block
+interval of 51.05 cycles against the locked 36 (``signoff/pending``).
+The ``record`` item fails only because the pending row for a missing
+record was still in place: the run wrote its 16 figures to
+``runs/signoff.csv`` (setup -0.129 ns, hold -0.0794 ns, 173,083
+synthesized cells, 1.416 m of wire, 167.2 mW), which is committed as the
+command wrote it, and the row is removed.
+
+``make signoff`` went on to the project checks of ``check-final``; that
+step and the views were stopped to free memory for the routed-database
+repair of run 08, since the same checks had passed on this database in
+the first start (above).

@@ -39,7 +39,9 @@ Run 01's area is the synthesized cell area less the banks (38,672 less
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_timing_rework.rst``, ``04_final_placement.rst``,
 ``05_first_clock_tree.rst``, ``06_first_full_pass.rst`` and
-``07_balanced_tree.rst``. ``routed.png`` is the GDS of run 07 (M2 to M7, drawn by
+``07_balanced_tree.rst``. ``signoff.csv`` holds the figures that the
+sign-off command wrote with ``--record`` (``make signoff RECORD=1``) on
+run 07, unedited. ``routed.png`` is the GDS of run 07 (M2 to M7, drawn by
 ``scripts/gds_picture.py``). ``placed.png``
 is the placement of run 04
 and ``placed_run02.png`` that of run 02, both drawn by
