@@ -99,10 +99,11 @@ grt: cts
 route: grt
 	$(call stage,route,cat $(STAMPS)/grt; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# Timing repair on the routed database; it rewrites 5_route.odb from the
-# route stage's 5_3_fillcell.odb. With ECO=1 the finishing stage starts
-# from its result; the default finishes the routed database as it is.
-ECO ?= 0
+# Slew, setup and hold repair on the routed database (flow/eco.tcl); it
+# rewrites 5_route.odb from the route stage's 5_3_fillcell.odb. The
+# finishing stage starts from its result; ECO=0 finishes the routed
+# database as it is.
+ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
 
 eco: route

@@ -58,8 +58,8 @@ review or a failing test, given in its commit message.
 | `make platform` | the seven-layer technology set-up under `build/` |
 | `make synth`, `floorplan`, `place` | the flow through global placement, with the scan chains stitched |
 | `make resize`, `cts`, `grt`, `route` | repair, clock tree, global and detailed routing |
-| `make final` | fill, final database, netlist, SPEF and GDS (`ECO=1` starts from `make eco`) |
-| `make eco` | bounded timing repair on the routed database; on run 06 it stopped in the resizer (RSZ-0074, trees of detail-routed nets are not rebuilt from the router's guides), so `make signoff` finishes from the routed database |
+| `make final` | fill, final database, netlist, SPEF and GDS, from the result of `make eco` |
+| `make eco` | slew, setup and hold repair on the routed database, then detailed routing of all nets again along the kept global-route guides (`flow/eco.tcl`); `make final` starts from it, `ECO=0` skips it |
 | `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC, SPEF, GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run signoff/amvr.toml -j 4` and the project checks (`RECORD=1` renews `runs/signoff.csv`) |
 | `make ir` | static drop at placement (`analyze_power_grid`) |
