@@ -389,8 +389,9 @@ Its twelve runs are listed in ``design.json``: the sustained workload
 (which prints both throughput figures), random stalls, each reset alone,
 both resets, minimum-length resets swept over every cycle of a commit
 and of a snapshot handshake, hash collisions and replay, slice edges,
-window edges with a 4,320-line picture, the register map and a starved
-pixel link. The design review table names the run that covers each
+window edges with a 4,320-line picture, the register map (also with a
+master that lowers ``reg_req`` several cycles after ``reg_ack``) and a
+starved pixel link. The design review table names the run that covers each
 finding. The mutant check passes; the surviving mutants are listed in
 ``tb/survivors.rst``. Coverage of all runs together is 98.9% of lines
 and 98.3% of branches. The upper halves of the long slice and clamp

@@ -40,6 +40,7 @@ module amvr_tb;
   localparam int OP_CHECK          = 20;
   localparam int OP_SLIDE_WATCH    = 21;
   localparam int OP_SEGMENT_AHEAD  = 22;
+  localparam int OP_LATE_RELEASE   = 23;
 
   localparam int CHECK_CLAMP     = 0;
   localparam int CHECK_REPLAY    = 1;
@@ -848,13 +849,42 @@ module amvr_tb;
   // Register master
   // ==========================================================================
 
+  // The master holds the bus only until reg_ack rises, and may lower reg_req
+  // later. Meanwhile it drives new writes of the held registers and reads of
+  // other registers, which the unit must ignore, and a read's data must stay
+  // on reg_rdata.
+  task automatic hold_after_ack(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                input logic [31:0] read_data, input int cycles);
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      int          target;
+      logic [31:0] kept;
+      target = random_below(4);
+      kept = held_value[target];
+      if (write && address == REG_HASH_THR + 8'(target)) kept = data & HELD_MASK[target];
+      reg_write = random_below(2) == 0;
+      reg_addr = REG_HASH_THR + 8'(target);
+      reg_wdata = ~kept;
+      if (!reg_write && address != REG_ID) reg_addr = REG_ID;
+      @(posedge clk_reg);
+      if (!rst_reg_n) return;
+      if (!reg_ack) begin
+        fail($sformatf("reg_ack fell while reg_req was still high, %0d clk_reg cycles after the acknowledge of register 0x%02h",
+                       cycle + 1, address));
+      end else if (!write && reg_rdata != read_data) begin
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high (read of register 0x%02h)",
+                       read_data, reg_rdata, address));
+      end
+      #(DRIVE_SKEW);
+    end
+  endtask
+
   // Drives one four-phase access. A request that is not acknowledged before
   // rst_reg_n falls is lost, and the caller decides whether to repeat it.
   int last_ack_edges = 0;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] read_data, output bit lost, input int kind = 0,
-                            input int set_index = 0);
+                            input int set_index = 0, input int hold_cycles = 0);
     int waited;
     int edges;
     lost = 1'b0;
@@ -897,6 +927,9 @@ module amvr_tb;
       end
     end
     #(DRIVE_SKEW);
+    if (hold_cycles > 0) begin
+      hold_after_ack(write, address, data, read_data, hold_cycles);
+    end
     reg_req = 1'b0;
     // the bus is free once reg_ack has risen; junk on it must change nothing
     reg_write = random32() % 2 == 1;
@@ -907,6 +940,10 @@ module amvr_tb;
     forever begin
       @(posedge clk_reg);
       if (!reg_ack || !rst_reg_n) break;
+      if (!write && reg_rdata != read_data) begin
+        fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high (read of register 0x%02h)",
+                       read_data, reg_rdata, address));
+      end
       waited++;
       if (waited > 1000) begin
         fail($sformatf("reg_ack stays high after the request for register 0x%02h", address));
@@ -1361,6 +1398,47 @@ module amvr_tb;
   endtask
 
 
+  // Accesses whose master keeps reg_req high for up to hold_limit cycles
+  // after reg_ack and changes the bus meanwhile. Every held register is read
+  // back after each access.
+  task automatic late_release(int count, int hold_limit);
+    for (int access = 0; access < count; access++) begin
+      int          choice;
+      int          target;
+      int          hold;
+      bit          lost;
+      logic [7:0]  address;
+      logic [31:0] data;
+      logic [31:0] value;
+      logic [31:0] expected;
+
+      choice = random_below(3);
+      target = random_below(4);
+      hold = 1 + random_below(hold_limit);
+      address = (choice == 1) ? REG_ID : REG_HASH_THR + 8'(target);
+      data = random32();
+      reg_access(choice == 2, address, data, value, lost, 0, 0, hold);
+      if (lost) fail($sformatf("access of register 0x%02h lost without a register reset", address));
+
+      if (choice == 2) begin
+        held_value[target] = data & HELD_MASK[target];
+      end else begin
+        expected = (choice == 1) ? ID_VALUE : held_value[target];
+        if (value != expected) begin
+          fail($sformatf("register 0x%02h reads 0x%08h, expected 0x%08h", address, value, expected));
+        end
+      end
+
+      for (int r = 0; r < 4; r++) begin
+        reg_read(REG_HASH_THR + 8'(r), value);
+        if (value != held_value[r]) begin
+          fail($sformatf("held register 0x%02h reads 0x%08h, expected 0x%08h: it took a write driven while reg_req was held after the acknowledge of register 0x%02h",
+                         REG_HASH_THR + 8'(r), value, held_value[r], address));
+        end
+      end
+    end
+  endtask
+
   // ==========================================================================
   // Named checks
   // ==========================================================================
@@ -1588,6 +1666,7 @@ module amvr_tb;
       OP_REGMAP: check_register_map(a != 0);
       OP_WRITE_UNMAPPED: write_unmapped(32'(a));
       OP_HANDSHAKE: measure_handshakes(int'(b));
+      OP_LATE_RELEASE: late_release(int'(a), int'(b));
       default: fail($sformatf("script: unknown operation %0d", op));
     endcase
   endtask

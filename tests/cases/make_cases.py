@@ -64,6 +64,7 @@ OP_HANDSHAKE = 19
 OP_CHECK = 20
 OP_SLIDE_WATCH = 21
 OP_SEGMENT_AHEAD = 22
+OP_LATE_RELEASE = 23
 
 # named checks, printed by the testbench as CHECK <name> passed
 CHECK_CLAMP = 0
@@ -1066,6 +1067,8 @@ def regmap_case():
 
     # reset values of every address, then writes everywhere
     case.event(OP_REGMAP)
+    # the bus changes after reg_ack while reg_req is still high
+    case.event(OP_LATE_RELEASE, 24, 4)
     case.event(OP_HELD, 1)
     case.event(OP_CHECK_HELD, 1)
     case.event(OP_WRITE_UNMAPPED, 0xA5A5A5A5)
