@@ -100,10 +100,12 @@ route: grt
 	$(call stage,route,cat $(STAMPS)/grt; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Slew, setup and hold repair on the routed database (flow/eco.tcl); it
-# rewrites 5_route.odb from the route stage's 5_3_fillcell.odb. The
-# finishing stage starts from its result; ECO=0 finishes the routed
-# database as it is.
-ECO ?= 1
+# rewrites 5_route.odb from the route stage's 5_3_fillcell.odb. With ECO=1
+# the finishing stage starts from its result. It is off by default: on run
+# 08 its detailed routing stacked V1 on V2 without M2 wire at 60,800 pins,
+# which the kit's deck rejects (V1.M2.EN.2), so the default finishes the
+# routed database as it is.
+ECO ?= 0
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
 
 eco: route

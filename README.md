@@ -24,14 +24,19 @@ between them.
 The block is **not signed off**. Run 07 is the first whole run in one
 command (`make signoff` from a clean checkout), with the clock branches
 balanced after the tree, and its sign-off run fails on timing, LVS, size
-and other checks that `signoff/pending` lists with their figures. The table gives each target of the specification against what
+and other checks that `signoff/pending` lists with their figures.
+Run 08 repaired run 07's routed database (`make eco`): setup at SS
+improved to -96.4 ps and hold is met in both modes at every corner, but
+its routing breaks the kit's V1 enclosure rule and LVS reads two shorts,
+so the repair is off by default and run 07's database stays the result
+(`runs/08_routed_repair.rst`). The table gives each target of the specification against what
 was measured, with the run and commit that measured it.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack -129 ps at SS with extracted parasitics, 848 of 64,514 endpoints, TNS -27.6 ns; met at TT and FF (run 06: -223.5 ps, 1,456 endpoints) | run 07, 77c7aba | open |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack -129 ps at SS with extracted parasitics, 848 of 64,514 endpoints, TNS -27.6 ns; met at TT and FF (run 06: -223.5 ps, 1,456 endpoints). Run 08 (`make eco`, not the default): -96.4 ps at SS, 223 endpoints, TNS -5.7 ns, and -32.4 ps at TT on one scan input path. | run 07, 77c7aba; run 08, baaf442 | open |
 | Register clock 250 MHz | every setup miss of the sign-off run is on `clk_core`; the register port outputs have over 1.9 ns of slack at global route | run 06, c2db257 | met |
-| Hold 8 ps at SS and FF | worst hold slack -22.4 ps at SS (4 endpoints) and -20.9 ps at FF (65 endpoints) in `func`, scan inputs to the chains' first flops; -79.4 ps at SS and -56.3 ps at FF (66) in `shift`, led by `rst_core_n` to its synchronizer | run 07, 77c7aba | open |
+| Hold 8 ps at SS and FF | worst hold slack -22.4 ps at SS (4 endpoints) and -20.9 ps at FF (65 endpoints) in `func`, scan inputs to the chains' first flops; -79.4 ps at SS and -56.3 ps at FF (66) in `shift`, led by `rst_core_n` to its synchronizer. Run 08 (`make eco`, not the default): met in both modes at every corner (worst +0.8 ps at FF). | run 07, 77c7aba; run 08, baaf442 | open |
 | Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF, setup met in `shift`; 31,460 scan flops in 48 chains, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 07, 77c7aba | open (hold in `shift`) |
 | Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained` and `exceptions` pass on the layout; port registers sit up to 63.9 ps from the mean clock arrival at SS, against 50 ps (`clocks`, 4 of 353 over; run 06: 108 ps, 185 over) | run 07, 77c7aba | open |
 | Starting utilization 48% | 48.09% at floorplan, fixed at RTL freeze | run 06, c2db257 | met |
@@ -58,8 +63,8 @@ review or a failing test, given in its commit message.
 | `make platform` | the seven-layer technology set-up under `build/` |
 | `make synth`, `floorplan`, `place` | the flow through global placement, with the scan chains stitched |
 | `make resize`, `cts`, `grt`, `route` | repair, clock tree, global and detailed routing |
-| `make final` | fill, final database, netlist, SPEF and GDS, from the result of `make eco` |
-| `make eco` | slew, setup and hold repair on the routed database, then detailed routing of all nets again along the kept global-route guides (`flow/eco.tcl`); `make final` starts from it, `ECO=0` skips it |
+| `make final` | fill, final database, netlist, SPEF and GDS (`ECO=1` starts from `make eco`) |
+| `make eco` | slew, setup and hold repair on the routed database, then detailed routing of all nets again along the kept global-route guides (`flow/eco.tcl`); `make final ECO=1` starts from it. Off by default: on run 08 its routing broke the kit's V1 enclosure rule (`runs/08_routed_repair.rst`) |
 | `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC, SPEF, GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run signoff/amvr.toml -j 4` and the project checks (`RECORD=1` renews `runs/signoff.csv`) |
 | `make ir` | static drop at placement (`analyze_power_grid`) |
