@@ -101,9 +101,10 @@ route: grt
 
 # Slew, setup and hold repair on the routed database (flow/eco.tcl); it
 # rewrites 5_route.odb from the route stage's 5_3_fillcell.odb. With ECO=1
-# the finishing stage starts from its result. It is off by default: on run
-# 08 its detailed routing stacked V1 on V2 without M2 wire at 60,800 pins,
-# which the kit's deck rejects (V1.M2.EN.2), so the default finishes the
+# the finishing stage starts from its result. It is off by default: run 08
+# wrote its database after an extraction that drops the router's patch
+# wires, and the GDS failed the kit's V1 enclosure rule. The script now
+# writes first, but that has not been run yet, so the default finishes the
 # routed database as it is.
 ECO ?= 0
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)

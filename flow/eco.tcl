@@ -204,7 +204,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# extract_parasitics drops the router's patch wires (M2 minimum-area
+# patches among them), so the database is written before the extraction
+# that judges it. On run 08 it was written after, and the GDS failed the
+# deck's V1 enclosure and the router's minimum-area rules.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 eco_extract $::env(RESULTS_DIR)/5_4_eco_after.spef
 eco_report "after repair"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

@@ -205,19 +205,54 @@ The V1 markers sit on V1 cuts that carry a V2 cut directly above them
 and no M2 wire, so that M2 is only the two vias' pads, 5 nm past the cut
 on two sides, where the deck wants more. The final DEF of this run holds
 60,800 such stacks (``VIA12 VIA23`` at one point); run 07's routed DEF
-holds none. The likely cause is that the router here routed every net
-along guides read back from the database in a session that had not run
-the flow's global route and ``pin_access``, where the route stage gets
-them from the global route stage's own session; this has not been
-tested. Of the 24 wires missing from the GDS, the one traced (338.016, 12.537)
+holds none. The ``routing`` group gives the cause:
+
+::
+
+   OPEN  routing      5 of 17 items passed, 7776 s
+           fail rules/Min_Area/M2: 54719 in .../routing/violations.txt: _000001_ at 326.889 21.555 um, ...
+           fail rules/Min_Area/M3: 2948 ...
+           fail rules/Min_Area/M4: 2007 ...
+           fail rules/Min_Area/M5: 746 ...
+           fail rules/Short/M3: 6 ...
+           note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+
+``flow/eco.tcl`` wrote the routed database after its own extraction
+(``eco: after repair``), which removed the router's patch wires, the
+M2 minimum-area patches on the V1-V2 stacks among them. The script now
+writes the database first. The corrected script has not been run: the
+next run checks that the V1, minimum-area and GDS items pass with the
+patches kept. The corner-spacing markers (67 on M2, 56 on M3, 81 on M4,
+7 on M5) and the 39 M3 spacing markers against the supplies are in the
+same group. Of the 24 wires missing from the GDS, the one traced (338.016, 12.537)
 is an M2 end that the database extends 6 nm past the last point of a
 path whose DEF ends with ``( 338010 * ) ( 338013 * 0 )``, while the GDS
 path stops at that point; the other 23 were not traced. Run 07 passed
 this item.
 
 For that reason ``make eco`` is off by default (``ECO=1`` turns it on),
-and ``make signoff`` finishes run 07's routed database as it is. The next
-step is to take the repaired placement through the flow's own global
-route stage (with ``pin_access``) and detailed route stage, in place of
-routing inside the repair session.
+and ``make signoff`` finishes run 07's routed database as it is, until a
+run of the corrected script passes the layout checks. Its hold repair
+must also keep to the ``set_max_delay`` on ``rst_core_n`` and the scan
+inputs' 500 ps budgets.
+
+The sign-off run ended:
+
+::
+
+   SIGNOFF FAIL amvr (not signed off): 19 passed; failed: drc, lvs; open: size, rtl, routing, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``ir`` passes (static, 206 feed points a rail). The command wrote run
+08's figures to ``runs/signoff.csv`` in its clone; that file is not
+committed, since ``make signoff`` keeps run 07's database. The project
+checks (``check-final``, ``check-gds-layers``, ``fourstate``,
+``scan-shift``) and the views were not run on run 08's database.
+
+The clock checks are as on run 07, since the tree was not touched: port
+registers up to 64.8 ps from the mean arrival at SS (4 of 353 over
+50 ps) and 51.5 ps at TT (2 over), clock-pin slew up to 67.6 ps at TT (6
+of 31,460 pins over 60 ps). The groups lock, design, bench, coverage,
+structure, equiv, crossings, gatesim, placement, grid, macros,
+parasitics, corners, power, sdc, constrained, exceptions and mutants
+pass; rtl and size are open as on run 07.
 
