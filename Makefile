@@ -110,7 +110,7 @@ ECO ?= 0
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
 
 eco: route
-	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl,$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl flow/eco_clock.tcl,$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 final: $(FINAL_FROM)
 	$(call stage,final,cat $(STAMPS)/$(FINAL_FROM) flow/config.mk,$(RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -2,11 +2,11 @@
 # eco.tcl -- slew, setup and hold repair on the routed database
 # ============================================================================
 # Run by make eco through the flow's run target. Reads the routed and
-# filled database, times it on its own extraction at both corners, and
-# repairs what is left: slew and capacitance first, then setup, then hold.
-# Cells that exist before the repair keep their places; only new, resized
-# and moved cells are legalized, and only their nets, and the nets in the
-# router's last markers, are routed again.
+# filled database, times it on its own extraction at both corners, mends
+# the clock leaves and port registers that sign-off flags, and repairs
+# slew, setup and hold. Cells that exist before the repair keep their
+# places; new and resized cells are legalized around them, and every
+# signal net is routed again along the kept global-route guides.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -84,6 +84,13 @@ set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.25
 global_route -start_incremental
 
+# Clock tree
+# Leaf nets with a slow edge at their far registers are split, and port
+# registers whose clock comes early are delayed, ahead of the timing repair
+source $::env(AMVR_ROOT)/flow/eco_clock.tcl
+puts "eco: [eco_clock_split 60] clock leaf nets split"
+puts "eco: [eco_clock_port_delay {clk_core clk_reg} 40 BUFx4_ASAP7_75t_L 3] clock delay buffers at port registers"
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations 4000 -verbose
 # A margin of 15 ps took in 10,250 endpoints, most of them shift paths
@@ -125,7 +132,7 @@ set reset_ports [get_ports {rst_core_n rst_reg_n}]
 unset_path_exceptions -hold -from $reset_ports
 foreach pin_name {u_core_reset.stage1$_DFF_P_/D u_reg_reset.stage1$_DFF_P_/D} {
     if {[llength [get_pins -quiet $pin_name]]} {
-        eco_hold_chain $pin_name BUFx2_ASAP7_75t_L 15 50 10
+        eco_hold_chain $pin_name BUFx2_ASAP7_75t_R 15 50 20
     }
 }
 set_false_path -hold -from $reset_ports
