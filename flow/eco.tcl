@@ -214,8 +214,12 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
 }
 puts "eco: wires of $destroyed further signal nets removed; detailed routing along the guides"
+
+# The last pass (stubborn tiles) grew the router from 32 to over 46 GB and
+# the kernel stopped it; on run 08 it cleared one marker of 52, so the
+# repair routing ends a pass earlier than the route stage.
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    -droute_end_iter [expr {$::env(DETAILED_ROUTE_END_ITERATION) - 1}] -verbose 1
 
 filler_placement $::env(FILL_CELLS)
 global_connect
