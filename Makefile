@@ -100,13 +100,10 @@ route: grt
 	$(call stage,route,cat $(STAMPS)/grt; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Slew, setup and hold repair on the routed database (flow/eco.tcl); it
-# rewrites 5_route.odb from the route stage's 5_3_fillcell.odb. With ECO=1
-# the finishing stage starts from its result. It is off by default: run 08
-# wrote its database after an extraction that drops the router's patch
-# wires, and the GDS failed the kit's V1 enclosure rule. The script now
-# writes first, but that has not been run yet, so the default finishes the
-# routed database as it is.
-ECO ?= 0
+# rewrites 5_route.odb from the route stage's 5_3_fillcell.odb, and the
+# finishing stage starts from its result. ECO=0 finishes the routed
+# database as it is (run 07).
+ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
 
 eco: route

@@ -132,7 +132,12 @@ it: it delays the free register tree and the early gates with buffer
 chains and moves late gates to earlier nets of the free tree. In run 07
 this put the ``clk_core`` registers at a mean of 774.9 ps at SS after the
 tree stage (placement parasitics; run 06 without it: 722.8 ps, with the
-gated groups spread from 81 ps before to 101 ps after the mean).
+gated groups spread from 81 ps before to 101 ps after the mean). On the
+routed database, ``flow/eco_clock.tcl`` gives a leaf buffer a twin among
+its far registers where their clock slew exceeds 60 ps at the slow
+corner, and delays registers at the end of a port's worst path that are
+clocked more than 40 ps before the mean (run 09: five leaves split, four
+registers delayed by one buffer each).
 
 Each of the 20 banks has its clock pin fed by a separate buffer on the
 ``clk_core`` tree, chosen so that the banks' clock arrives about 40 ps

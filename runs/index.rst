@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table
 gives the stage each reached and its main figures. For runs 02 to 04,
 timing is setup at SS with placement parasitics, read by OpenSTA on the
 placed database, and overflow is the global placer's final density
-overflow. For runs 06 to 08, timing is the sign-off command's worst slack at SS
+overflow. For runs 06 to 09, timing is the sign-off command's worst slack at SS
 (setup) and FF (hold) in ``func`` with extracted parasitics, overflow is
 the global router's, and DRC is the detailed router's remaining markers.
 Area is the standard-cell area after placement, banks excluded.
@@ -27,6 +27,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 06    c2db257   GDS          -223.5    -82,190    -88.5  0          71    --
 07    77c7aba   GDS          -129.0    -27,550    -20.9  0          27    28,384
 08    baaf442   GDS (ECO)    -96.4     -5,744     +0.8   0          51    --
+09    845b640   GDS (ECO)    -80.2     -4,180     -7.7   0          40    28,433
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -39,13 +40,16 @@ Run 01's area is the synthesized cell area less the banks (38,672 less
 
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_timing_rework.rst``, ``04_final_placement.rst``,
-``05_first_clock_tree.rst``, ``06_first_full_pass.rst`` and
-``07_balanced_tree.rst`` and ``08_routed_repair.rst``. Run 08 is ``make eco``
-on run 07's routed database; its hold is the worst over both modes, and
-its area is not measured, since the project checks did not run on it.
+``05_first_clock_tree.rst``, ``06_first_full_pass.rst``,
+``07_balanced_tree.rst``, ``08_routed_repair.rst`` and
+``09_clock_reset_repair.rst``. Runs 08 and 09 are ``make eco`` on run
+07's routed database; their hold is the worst over both modes. Run 08's
+area is not measured, since the project checks did not run on it, and
+run 09's is the final check's cell area with taps.
 ``signoff.csv`` holds the figures that the
 sign-off command wrote with ``--record`` (``make signoff RECORD=1``) on
-run 07, unedited. ``routed.png`` is the GDS of run 07 (M2 to M7, drawn by
+run 07, unedited; run 09's sign-off run had not ended when its record
+was written. ``routed.png`` is the GDS of run 09 (M2 to M7, drawn by
 ``scripts/gds_picture.py``). ``placed.png``
 is the placement of run 04
 and ``placed_run02.png`` that of run 02, both drawn by

@@ -16,34 +16,35 @@ a reduced seven-layer stack (M1 to M7) for 1.0 GHz at the slow corner.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of run 07 (`runs/routed.png`, drawn by
+The picture is the GDS of run 09 (`runs/routed.png`, drawn by
 `scripts/gds_picture.py` with the kit's layer colours): the twelve north
 banks, the eight hash banks on the south edge, and the cells and wiring
 between them.
 
-The block is **not signed off**. Run 07 is the first whole run in one
-command (`make signoff` from a clean checkout), with the clock branches
-balanced after the tree, and its sign-off run fails on timing, LVS, size
-and other checks that `signoff/pending` lists with their figures.
-Run 08 repaired run 07's routed database (`make eco`): setup at SS
-improved to -96.4 ps and hold is met in both modes at every corner, but
-its routing breaks the kit's V1 enclosure rule and LVS reads two shorts,
-so the repair is off by default and run 07's database stays the result
-(`runs/08_routed_repair.rst`). The table gives each target of the specification against what
-was measured, with the run and commit that measured it.
+The block is **not signed off**. `make signoff` builds the block from a
+clean checkout, repairs the routed database (`make eco`) and runs the
+sign-off command and the project checks. Run 09 is that path on run
+07's routed database: its GDS passes DRC and the project checks, setup
+at SS is -80.2 ps and hold misses by 7.7 ps at FF only, and the sign-off
+run fails on timing, LVS (two shorts at router markers), size and the
+other items that `signoff/pending` lists with their figures
+(`runs/09_clock_reset_repair.rst`). `ECO=0` finishes run 07's routed
+database without the repair. The table gives each target of the
+specification against what was measured, with the run and commit that
+measured it.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack -129 ps at SS with extracted parasitics, 848 of 64,514 endpoints, TNS -27.6 ns; met at TT and FF (run 06: -223.5 ps, 1,456 endpoints). Run 08 (`make eco`, not the default): -96.4 ps at SS, 223 endpoints, TNS -5.7 ns, and -32.4 ps at TT on one scan input path. | run 07, 77c7aba; run 08, baaf442 | open |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack -80.2 ps at SS with extracted parasitics, 183 of 64,514 endpoints, TNS -4.18 ns, led by a scan input and `rst_core_n` (-39.8 ps against its bound); -17.6 ps at TT on one scan input path; met at FF and in `shift` (run 07 before the repair: -129 ps, 848 endpoints) | run 09, 845b640 | open |
 | Register clock 250 MHz | every setup miss of the sign-off run is on `clk_core`; the register port outputs have over 1.9 ns of slack at global route | run 06, c2db257 | met |
-| Hold 8 ps at SS and FF | worst hold slack -22.4 ps at SS (4 endpoints) and -20.9 ps at FF (65 endpoints) in `func`, scan inputs to the chains' first flops; -79.4 ps at SS and -56.3 ps at FF (66) in `shift`, led by `rst_core_n` to its synchronizer. Run 08 (`make eco`, not the default): met in both modes at every corner (worst +0.8 ps at FF). | run 07, 77c7aba; run 08, baaf442 | open |
-| Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF, setup met in `shift`; 31,460 scan flops in 48 chains, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 07, 77c7aba | open (hold in `shift`) |
+| Hold 8 ps at SS and FF | met at SS and TT in both modes; -7.7 ps at FF on four shift links between `b_words` flops in `func` (three in `shift`) (run 07 before the repair: -22.4 ps at SS in `func`, -79.4 ps in `shift`) | run 09, 845b640 | open |
+| Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF, setup met in `shift`; 31,460 scan flops in 48 chains, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 09, 845b640 | open (hold at FF) |
 | Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained` and `exceptions` pass on the layout; port registers sit up to 63.9 ps from the mean clock arrival at SS, against 50 ps (`clocks`, 4 of 353 over; run 06: 108 ps, 185 over) | run 07, 77c7aba | open |
 | Starting utilization 48% | 48.09% at floorplan, fixed at RTL freeze | run 06, c2db257 | met |
-| SLVT at most 28% of cells | 10.0% (18,649 of 187,004 cells) | run 07, 77c7aba | met |
+| SLVT at most 28% of cells | 10.4% (19,552 of 187,516 cells) | run 09, 845b640 | met |
 | Static IR drop at most 3% per rail | 2.39% (16.7 mV) on VDD and 2.23% (15.6 mV) on VSS with the workload's activity, fed at the 206 M7 pin shapes of each net (sign-off `ir`; run 06: 2.52% and 2.46%) | run 07, 77c7aba | met |
-| Grid straps at most 25% of M6 and M7 tracks | M6 23.5%, M7 24.8% | run 07, 77c7aba | met |
-| No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) | run 07, 77c7aba | met |
+| Grid straps at most 25% of M6 and M7 tracks | M6 23.5%, M7 24.8% | run 09, 845b640 | met |
+| No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) | run 09, 845b640 | met |
 | Slice cost accumulation in one cycle | one-cycle 36-bit accumulation, RTL assertion, every bench run and both netlists (`gatesim`) | bench, da0444f | met in RTL and netlists |
 | Slice decision at most 8 cycles after the last SATD | 8 cycles, RTL assertion; every bench run and both netlists | bench, da0444f | met in RTL and netlists |
 | Block interval (36 cycles at six engines, 52 at four) | 51.05 cycles at four engines | `test=workload`, da0444f | 52 met; the locked 36 open |
@@ -63,8 +64,8 @@ review or a failing test, given in its commit message.
 | `make platform` | the seven-layer technology set-up under `build/` |
 | `make synth`, `floorplan`, `place` | the flow through global placement, with the scan chains stitched |
 | `make resize`, `cts`, `grt`, `route` | repair, clock tree, global and detailed routing |
-| `make final` | fill, final database, netlist, SPEF and GDS (`ECO=1` starts from `make eco`) |
-| `make eco` | slew, setup and hold repair on the routed database, then detailed routing of all nets again along the kept global-route guides (`flow/eco.tcl`); `make final ECO=1` starts from it. Off by default: on run 08 its routing broke the kit's V1 enclosure rule (`runs/08_routed_repair.rst`) |
+| `make final` | fill, final database, netlist, SPEF and GDS, from `make eco` (`ECO=0`: from detailed routing) |
+| `make eco` | clock leaf and port-register fixes, slew, setup and hold repair on the routed database, then detailed routing of all nets again along the kept global-route guides (`flow/eco.tcl`, `flow/eco_clock.tcl`) |
 | `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC, SPEF, GDS |
 | `make signoff` | everything above from a clean checkout, `signoff run signoff/amvr.toml -j 4` and the project checks (`RECORD=1` renews `runs/signoff.csv`) |
 | `make ir` | static drop at placement (`analyze_power_grid`) |
