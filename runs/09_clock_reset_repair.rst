@@ -177,10 +177,21 @@ missing from the GDS):
 
    PASS  drc          3 of 3 items passed, 4504 s
 
-With DRC passing and setup, hold and slew ahead of run 07, ``make eco``
-is on by default from this run (``ECO ?= 1``). LVS has one short more
-than run 07's database. The ``clocks``, ``ir`` and ``routing`` groups
-and the ``--record`` step had not ended when this record was written.
+The clock checks pass. Their only failing item is the pending row that
+they no longer need, which is removed:
+
+::
+
+   FAIL  clocks       16 of 17 items passed, 6197 s
+           fail pending/*: nothing fails under the pending row amvr:clocks:*: remove the row
+
+So every port register is within 50 ps of the mean clock arrival and
+every clock pin within the 60 ps slew limit at every corner (run 07:
+64.8 ps and 67.6 ps). With DRC and clocks passing and setup, hold and
+slew ahead of run 07, ``make eco`` is on by default from this run
+(``ECO ?= 1``). LVS has one short more than run 07's database. The
+``ir`` and ``routing`` groups and the ``--record`` step had not ended
+when this record was written.
 
 The project checks ran on the repaired database beside the sign-off
 command, each by its own make target:

@@ -39,7 +39,7 @@ measured it.
 | Register clock 250 MHz | every setup miss of the sign-off run is on `clk_core`; the register port outputs have over 1.9 ns of slack at global route | run 06, c2db257 | met |
 | Hold 8 ps at SS and FF | met at SS and TT in both modes; -7.7 ps at FF on four shift links between `b_words` flops in `func` (three in `shift`) (run 07 before the repair: -22.4 ps at SS in `func`, -79.4 ps in `shift`) | run 09, 845b640 | open |
 | Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF, setup met in `shift`; 31,460 scan flops in 48 chains, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 09, 845b640 | open (hold at FF) |
-| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained` and `exceptions` pass on the layout; port registers sit up to 63.9 ps from the mean clock arrival at SS, against 50 ps (`clocks`, 4 of 353 over; run 06: 108 ps, 185 over) | run 07, 77c7aba | open |
+| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained` and `exceptions` pass on the layout; every port register within 50 ps of the mean clock arrival and every clock pin within the 60 ps slew limit (`clocks` passes; run 07 before the repair: 63.9 ps, 4 of 353 over, and 67.8 ps of clock-pin slew at TT) | run 09, 845b640 | met |
 | Starting utilization 48% | 48.09% at floorplan, fixed at RTL freeze | run 06, c2db257 | met |
 | SLVT at most 28% of cells | 10.4% (19,552 of 187,516 cells) | run 09, 845b640 | met |
 | Static IR drop at most 3% per rail | 2.39% (16.7 mV) on VDD and 2.23% (15.6 mV) on VSS with the workload's activity, fed at the 206 M7 pin shapes of each net (sign-off `ir`; run 06: 2.52% and 2.46%) | run 07, 77c7aba | met |
