@@ -21,10 +21,13 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 # Synthesis
 # ----------------------------------------------------------------------------
 # Mapping at the slow corner; LVT first, so flops and clock buffers are LVT.
+# FSM extraction is off: it re-encoded u_sched.fetch_slot one-hot, and the
+# registers behind it then had no partner in the RTL for the equivalence
+# proof (runs 07 and 09).
 export CORNER             = WC
 export ASAP7_USE_VT       = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS         = -noabc
+export SYNTH_ARGS         = -noabc -nofsm
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE     =
 

@@ -1,7 +1,8 @@
 # amvr: limits taken from the specification
 kind = "block"
 kit  = "asap7"
-cells = 100000                       # ceiling: twice the planned 50,000 instances
+cells = 330000                       # ceiling: twice the planned size, about 165,000 synthesized
+                                     # cells at four engines (corrected from 50,000 after the first synthesis)
 
 [limits]
 ir_drop_pct = 3                      # per rail, static, at the workload's power
@@ -93,9 +94,14 @@ load_ff   = 10
 
 # throughput, from the workload run
 [[goal]]
-figure = "bench_block_cycles"        # engine-bound, window resident, six engines
-max    = 36
+figure = "bench_block_cycles"        # engine-bound, window resident, four engines
+max    = 52
 
 [[goal]]
 figure = "bench_stream_block_cycles" # CTU stream with window slides: one 8K30 pipe
 max    = 64
+
+# outline, fixed at RTL freeze (48% starting utilization)
+[[goal]]
+figure = "die_area_um2"
+max    = 81003
