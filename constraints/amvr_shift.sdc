@@ -40,6 +40,11 @@ set_clock_uncertainty -hold  8  [get_clocks clk_reg]
 set_case_analysis 1 [amvr_ports scan_en]
 # test_mode is held high during test, so the reset pins reach the logic directly.
 set_case_analysis 1 [amvr_ports test_mode]
+# The tester holds both reset pins inactive while it shifts, so they carry no
+# timing in this mode. Without this their hold against the synchronizers'
+# first stages took a chain of delay cells that broke the functional mode's
+# bound on the same wire (run 09).
+set_case_analysis 1 [amvr_ports {rst_core_n rst_reg_n}]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
@@ -67,7 +72,7 @@ set core_outside [at_mean_arrival clk_core]
 set reg_chain [expr {[llength [get_ports scan_in*]] - 1}]
 set core_chains {}
 for {set chain 0} {$chain < $reg_chain} {incr chain} { lappend core_chains $chain }
-set core_inputs  [amvr_ports [concat {desc_* pix_* ref_* res_* rst_core_n} \
+set core_inputs  [amvr_ports [concat {desc_* pix_* ref_* res_*} \
                                   [lmap chain $core_chains { string cat scan_in\[ $chain \] }]] input]
 set core_outputs [amvr_ports [concat {desc_* pix_* ref_* res_*} \
                                   [lmap chain $core_chains { string cat scan_out\[ $chain \] }]] output]
@@ -82,7 +87,7 @@ set_output_delay {*}$core_outside -min 0    $core_outputs
 # ----------------------------------------------------------------------------
 set reg_outside [at_mean_arrival clk_reg]
 
-set reg_inputs  [amvr_ports [list reg_* rst_reg_n [format {scan_in[%d]} $reg_chain]] input]
+set reg_inputs  [amvr_ports [list reg_* [format {scan_in[%d]} $reg_chain]] input]
 set reg_outputs [amvr_ports [list reg_* [format {scan_out[%d]} $reg_chain]] output]
 
 set_input_delay  {*}$reg_outside -max 2000 $reg_inputs
@@ -103,23 +108,3 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Unrelated clocks have no hold relation.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
-
-# ----------------------------------------------------------------------------
-# Reset pins into the other domain
-# ----------------------------------------------------------------------------
-# With test_mode high each reset pin also reaches the other domain's reset
-# synchronizer. Its input delay (2000 ps) counts from its own clock's mean
-# register arrival, which -ignore_clock_latency leaves in, so the crossing
-# bound there is the same 1000 ps of wire after the input delay and that
-# arrival. A session with several corners uses the slow one.
-proc amvr_mean_arrival {clock} {
-    if {[catch {mean_clock_arrival $clock} arrival]} {
-        set arrival [mean_clock_arrival $clock slow]
-    }
-    return $arrival
-}
-
-# The core reset pin into the register side's synchronizer.
-set_max_delay [expr {3000 + [amvr_mean_arrival clk_core]}] -ignore_clock_latency -from [amvr_ports rst_core_n input] -to [get_clocks clk_reg]
-# The register reset pin into the core side's synchronizer.
-set_max_delay [expr {3000 + [amvr_mean_arrival clk_reg]}] -ignore_clock_latency -from [amvr_ports rst_reg_n input] -to [get_clocks clk_core]

@@ -98,45 +98,6 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterat
 # before the misses were reached (run 07's database).
 repair_timing -hold -hold_margin 6 -max_buffer_percent 1 -verbose
 
-# The reset pins' hold. The functional mode drops it (an asynchronous
-# reset has no hold relation), but the shift mode times it with the same
-# minimum input delay of 0: rst_core_n into u_core_reset.stage1 missed hold
-# there by 79 ps on run 07. On run 08 the exception was lifted for the whole
-# repair, and the resizer's hold repair stayed at -78 ps on that pin through
-# 430 iterations and put 10 buffers on the reset paths, which then missed
-# the functional mode's 500 ps wire bound by 67 ps. So the resizer repairs
-# with the exception in place, and only the synchronizers' first stages get
-# a chain of delay buffers, one at a time, until their hold slack clears the
-# margin at both corners, and never below a setup slack of 50 ps.
-proc eco_hold_chain {pin_name cell margin setup_floor limit} {
-    set pin [get_pins $pin_name]
-    set inst [sta::sta_to_db_inst [$pin instance]]
-    set box [$inst getBBox]
-    set x [expr {[$box xMin] / 1000.0}]
-    set y [expr {[$box yMin] / 1000.0}]
-    set base [string map {. _ $ _ [ _ ] _} [$inst getName]]
-    for {set i 0} {$i < $limit} {incr i} {
-        set slack [get_property $pin slack_min]
-        set setup [get_property $pin slack_max]
-        if {$slack eq "" || $slack >= $margin} break
-        if {$setup ne "" && $setup < $setup_floor} {
-            puts "eco: $pin_name setup slack $setup ps, no further delay buffer"
-            break
-        }
-        insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] \
-            -buffer_name eco_hold_${base}_$i -net_name eco_hold_${base}_net_$i
-    }
-    puts "eco: $pin_name hold slack [get_property $pin slack_min] ps, setup slack [get_property $pin slack_max] ps after $i delay buffers"
-}
-set reset_ports [get_ports {rst_core_n rst_reg_n}]
-unset_path_exceptions -hold -from $reset_ports
-foreach pin_name {u_core_reset.stage1$_DFF_P_/D u_reg_reset.stage1$_DFF_P_/D} {
-    if {[llength [get_pins -quiet $pin_name]]} {
-        eco_hold_chain $pin_name BUFx2_ASAP7_75t_R 15 50 20
-    }
-}
-set_false_path -hold -from $reset_ports
-
 # Cells that kept their size stay where they are while the new and
 # resized ones are legalized
 set held {}

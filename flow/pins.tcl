@@ -42,8 +42,20 @@ set_io_pin_constraint -pin_names [amvr_pin_names res_*] -region bottom:[join $re
 
 # West: register port, clocks, resets and test, above table A
 set west_low  [expr {$core_y_low + $bank_height + $amvr_plan::keepout}]
-set west_pins [amvr_pin_names {reg_* clk_* rst_* scan_* test_*}]
+set west_pins [amvr_pin_names {reg_* clk_* rst_* scan_en test_*}]
 set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$core_y_high
+
+# Each chain's scan input and output share a slice of the west edge, in
+# chain order from the bottom, so the stitch can give every chain a band of
+# flops beside its own ports
+set scan_count  [llength [get_ports scan_in*]]
+set scan_height [expr {($core_y_high - $west_low) / $scan_count}]
+for {set chain 0} {$chain < $scan_count} {incr chain} {
+    set low [expr {$west_low + $chain * $scan_height}]
+    set pair [amvr_pin_names [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"]]
+    set_io_pin_constraint -pin_names $pair -region left:$low-[expr {$low + $scan_height}]
+    lappend west_pins {*}$pair
+}
 
 # Every port must belong to one of the groups above
 set grouped [concat [amvr_pin_names {pix_* ref_* desc_* res_*}] $west_pins]

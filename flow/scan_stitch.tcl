@@ -60,43 +60,92 @@ if {$traced != $all_scan} {
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-# Flops are cut into chains by x, west to east, and each chain runs in
-# bands of 20 rows, alternating direction, so a chain is one compact slab.
+# Every scan port is on the west edge. The flops are cut by y into one band
+# for each chain, and a chain runs east along the lower half of its band and
+# back west along the upper half, so that it starts and ends near its ports.
+# Chains take bands in the order of their ports' height. Along the way, the
+# flops of one clock gate follow each other inside each 20 um window, so
+# that few links join branches with different insertion delays.
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
 set core_chain_count [expr {$chain_count - 1}]
 if {$core_chain_count < 1} { error "scan_stitch: no scan ports" }
 
-set band_height [expr {20 * 270}]
+set window_width [expr {20 * [$block getDbUnitsPerMicron]}]
 
 proc scan_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc scan_order_slab {flops band_height} {
-    set keyed {}
-    foreach inst $flops {
-        lassign [scan_center $inst] x y
-        set band [expr {$y / $band_height}]
-        set key  [expr {$band % 2 ? -$x : $x}]
-        lappend keyed [list $band $key $inst]
+proc scan_port_y {block name} {
+    set bterm [$block findBTerm $name]
+    set pins [$bterm getBPins]
+    if {![llength $pins] || [[lindex $pins 0] getPlacementStatus] eq "NONE"} {
+        error "scan_stitch: $name is not placed"
     }
-    return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }]
+    set box [[lindex $pins 0] getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc scan_is_first_stage {inst} {
-    return [regexp {sync[^.]*\.stage1} [$inst getName]]
+proc scan_gate {inst} {
+    return [[[$inst findITerm CLK] getNet] getName]
 }
 
-set chains {}
-set by_x [lsort -integer -index 0 [lmap inst $core_flops { list [lindex [scan_center $inst] 0] $inst }]]
-set per_chain [expr {([llength $by_x] + $core_chain_count - 1) / $core_chain_count}]
+# One half of a band, west to east (direction 1) or east to west (-1)
+proc scan_order_half {flops direction window_width} {
+    set windows [dict create]
+    foreach inst $flops {
+        set x [expr {$direction * [lindex [scan_center $inst] 0]}]
+        dict lappend windows [expr {int(floor(double($x) / $window_width))}] [list $x [scan_gate $inst] $inst]
+    }
+    set order {}
+    set last_gate ""
+    foreach window [lsort -integer [dict keys $windows]] {
+        set entries [lsort -integer -index 0 [dict get $windows $window]]
+        set gates [lsort -unique [lmap entry $entries { lindex $entry 1 }]]
+        if {$last_gate in $gates} {
+            set gates [linsert [lsearch -all -inline -not -exact $gates $last_gate] 0 $last_gate]
+        }
+        foreach gate $gates {
+            foreach entry $entries {
+                if {[lindex $entry 1] eq $gate} { lappend order [lindex $entry 2] }
+            }
+            set last_gate $gate
+        }
+    }
+    return $order
+}
+
+# A band out along one half and back along the other; start_low picks the
+# half next to the scan input
+proc scan_order_band {flops start_low window_width} {
+    set by_y [lsort -integer -index 0 [lmap inst $flops { list [lindex [scan_center $inst] 1] $inst }]]
+    set middle [expr {[llength $by_y] / 2}]
+    set lower [lmap entry [lrange $by_y 0 $middle-1] { lindex $entry 1 }]
+    set upper [lmap entry [lrange $by_y $middle end] { lindex $entry 1 }]
+    if {!$start_low} { lassign [list $upper $lower] lower upper }
+    return [concat [scan_order_half $lower 1 $window_width] [scan_order_half $upper -1 $window_width]]
+}
+
+set chain_ports {}
 for {set chain 0} {$chain < $core_chain_count} {incr chain} {
-    set slab [lmap entry [lrange $by_x [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]] { lindex $entry 1 }]
-    lappend chains [scan_order_slab $slab $band_height]
+    set in_y  [scan_port_y $block "scan_in\[$chain\]"]
+    set out_y [scan_port_y $block "scan_out\[$chain\]"]
+    lappend chain_ports [list $chain [expr {($in_y + $out_y) / 2}] [expr {$in_y <= $out_y}]]
 }
-lappend chains [scan_order_slab $reg_flops $band_height]
+set chain_ports [lsort -integer -index 1 $chain_ports]
+
+set by_y [lsort -integer -index 0 [lmap inst $core_flops { list [lindex [scan_center $inst] 1] $inst }]]
+set per_chain [expr {([llength $by_y] + $core_chain_count - 1) / $core_chain_count}]
+set chains [lrepeat $chain_count {}]
+for {set band 0} {$band < $core_chain_count} {incr band} {
+    lassign [lindex $chain_ports $band] chain - start_low
+    set flops [lmap entry [lrange $by_y [expr {$band * $per_chain}] [expr {($band + 1) * $per_chain - 1}]] { lindex $entry 1 }]
+    lset chains $chain [scan_order_band $flops $start_low $window_width]
+}
+set reg_start_low [expr {[scan_port_y $block "scan_in\[$core_chain_count\]"] <= [scan_port_y $block "scan_out\[$core_chain_count\]"]}]
+lset chains $core_chain_count [scan_order_band $reg_flops $reg_start_low $window_width]
 
 # A first synchronizer stage at the end of a chain moves one place forward
 set ordered {}
@@ -163,7 +212,15 @@ foreach flops $ordered {
     }
     $scan_out connect $net
 
-    puts [format "scan_stitch: chain %2d  %4d flops  %s" $chain [llength $flops] [expr {$chain == $core_chain_count ? "clk_reg" : "clk_core"}]]
+    set port_box [[lindex [$scan_in getBPins] 0] getBBox]
+    lassign [scan_center [lindex $flops 0]] first_x first_y
+    lassign [scan_center [lindex $flops end]] last_x last_y
+    set out_box [[lindex [$scan_out getBPins] 0] getBBox]
+    set micron [$block getDbUnitsPerMicron]
+    set in_length  [expr {(abs($first_x - [$port_box xMin]) + abs($first_y - [$port_box yMin])) / double($micron)}]
+    set out_length [expr {(abs($last_x - [$out_box xMin]) + abs($last_y - [$out_box yMin])) / double($micron)}]
+    puts [format "scan_stitch: chain %2d  %4d flops  %-8s  in %5.1f um  out %5.1f um" $chain [llength $flops] \
+              [expr {$chain == $core_chain_count ? "clk_reg" : "clk_core"}] $in_length $out_length]
     incr chain
 }
 puts "scan_stitch: $traced flops in $chain_count chains"
