@@ -94,10 +94,10 @@ cts: resize
 	$(call stage,cts,cat $(STAMPS)/resize flow/cts_pre.tcl flow/clock_balance.tcl flow/cts_post.tcl constraints/amvr_flow.sdc constraints/amvr_func.sdc; $(call settings_to,Global route),$(RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
 
 grt: cts
-	$(call stage,grt,cat $(STAMPS)/cts flow/global_route_pre.tcl; $(call settings_to,Detailed route),$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
+	$(call stage,grt,cat $(STAMPS)/cts flow/global_route_pre.tcl flow/supply_keepout.tcl flow/global_route_post.tcl; $(call settings_to,Detailed route),$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
 
 route: grt
-	$(call stage,route,cat $(STAMPS)/grt; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage,route,cat $(STAMPS)/grt flow/detail_route_post.tcl; $(call settings_to,Finishing),$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # Slew, setup and hold repair on the routed database (flow/eco.tcl); it
 # rewrites 5_route.odb from the route stage's 5_3_fillcell.odb, and the
@@ -107,7 +107,7 @@ ECO ?= 1
 FINAL_FROM := $(if $(filter 1,$(ECO)),eco,route)
 
 eco: route
-	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl flow/eco_clock.tcl,$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl flow/eco_clock.tcl flow/supply_keepout.tcl,$(RESULTS)/5_route.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 
 final: $(FINAL_FROM)
 	$(call stage,final,cat $(STAMPS)/$(FINAL_FROM) flow/config.mk,$(RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
@@ -116,16 +116,30 @@ final: $(FINAL_FROM)
 # Hand-off views
 # ============================================================================
 VIEWS_DIR := $(abspath $(BUILD))/views
+VIEWS_LOG  = $(FLOW_DIR)/views_$(VARIANT)
 VIEWS_RUN  = AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(RESULTS)/6_final.odb \
 	SPEF=$(RESULTS)/6_final.spef VIEWS=$(VIEWS_DIR) $(OPENROAD) scripts/views.tcl
 
-# Abstract, netlist, constraints and copies, then one session for each
-# corner's timing model
+# Workload power of every instance, as the sign-off run's power check
+# wrote it on the final database
+VIEWS_POWER ?= build/signoff/amvr/power/instances.tsv
+
+# Abstract, netlist and copies first. Each corner's timing model and each
+# mode and corner's reports come from a session of their own. Then the
+# static drop, the GDS layers and the completeness of the hand-off.
 views: final
-	CORNER=        $(VIEWS_RUN) 2>&1 | tee $(FLOW_DIR)/views_$(VARIANT).log; exit $${PIPESTATUS[0]}
-	CORNER=slow    $(VIEWS_RUN) 2>&1 | tee $(FLOW_DIR)/views_slow_$(VARIANT).log; exit $${PIPESTATUS[0]}
-	CORNER=typical $(VIEWS_RUN) 2>&1 | tee $(FLOW_DIR)/views_typical_$(VARIANT).log; exit $${PIPESTATUS[0]}
-	CORNER=fast    $(VIEWS_RUN) 2>&1 | tee $(FLOW_DIR)/views_fast_$(VARIANT).log; exit $${PIPESTATUS[0]}
+	rm -rf $(VIEWS_DIR)
+	set -o pipefail; STEP=abstract $(VIEWS_RUN) 2>&1 | tee $(VIEWS_LOG)_abstract.log
+	set -o pipefail; for corner in slow typical fast; do \
+	  STEP=liberty CORNER=$$corner $(VIEWS_RUN) 2>&1 | tee $(VIEWS_LOG)_liberty_$$corner.log || exit 1; \
+	done
+	set -o pipefail; for mode in func shift; do for corner in slow typical fast; do \
+	  STEP=timing MODE=$$mode CORNER=$$corner $(VIEWS_RUN) 2>&1 | tee $(VIEWS_LOG)_$${mode}_$$corner.log || exit 1; \
+	done; done
+	set -o pipefail; AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) PLACED=$(RESULTS)/6_final.odb \
+	  IR_POWER_FILE=$(VIEWS_POWER) IR_REPORT=$(VIEWS_DIR)/ir $(OPENROAD) scripts/ir.tcl 2>&1 | tee $(VIEWS_LOG)_ir.log
+	set -o pipefail; $(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS_DIR)/amvr.gds 2>&1 | tee $(VIEWS_LOG)_gds.log
+	STEP=check VIEWS=$(VIEWS_DIR) tclsh scripts/views.tcl
 
 # ============================================================================
 # Checks on the placed design
@@ -174,6 +188,7 @@ ci:
 	}; \
 	step signoff-checks signoff run signoff/amvr.toml --only $(CI_CHECKS); \
 	step fourstate $(MAKE) --no-print-directory fourstate; \
+	step rtl-tb env NUM_CORES=$(NUM_CORES) RTL_TB_BUILD=$(abspath $(BUILD))/rtl_tb tb/amvr_rtl_tb.sh; \
 	if step place $(MAKE) --no-print-directory place; then \
 	  step early-signoff signoff run signoff/amvr.toml --early $(PLACED); \
 	  step check-floorplan $(MAKE) --no-print-directory check-floorplan; \

@@ -277,9 +277,23 @@ share of SLVT cells is held at 28% or less.
 ===========
 
 The outline is a 4:1 strip between integer search to the north and mode
-decision to the south. The core is sized by 48% utilization of the
-synthesized cell area with the banks counted, and the utilization is fixed
-at RTL freeze.
+decision to the south. It was fixed at RTL freeze from the netlist that
+synthesis made of the frozen RTL: 37,425 um2 of cells and banks at 48%
+utilization give a core of 77,949 um2. A 4:1 core of that area is 558.4 um
+wide and 139.6 um tall, which the rows round to 10,341 sites of 0.054 um and
+517 rows of 0.27 um. A margin of 2.16 um (eight rows) surrounds the core.
+The table gives the frozen outline, which the flow sets as coordinates and
+the floorplan check compares.
+
+======== ==================================== ===========
+Box      Corners (um)                         Area (um2)
+======== ==================================== ===========
+Die      (0, 0) to (562.777, 143.934)         81,002.7
+Core     (2.16, 2.16) to (560.574, 141.75)    77,949.0
+======== ==================================== ===========
+
+A later change of the RTL moves the utilization, not the outline. The
+specification's limit on the die area (81,003 um2) is this outline.
 
 The twelve reference and CTU banks form one row along the north edge, in
 facing pairs that share an 8 um pin channel: the west bank of each pair is

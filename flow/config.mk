@@ -44,11 +44,12 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# 48% with macros counted, 4:1 strip; the margin is eight rows, a multiple
-# of both the row height and the M4 track pitch.
-export CORE_UTILIZATION  = 48
-export CORE_ASPECT_RATIO = 0.25
-export CORE_MARGIN       = 2.16
+# The outline frozen with the RTL: 48% utilization with macros counted of
+# that netlist (37,425 um2), a 4:1 strip and a margin of eight rows, a
+# multiple of both the row height and the M4 track pitch. The core holds
+# 517 rows of 10,341 sites.
+export DIE_AREA  = 0 0 562.777 143.934
+export CORE_AREA = 2.16 2.16 560.574 141.75
 
 export FOOTPRINT_TCL       = $(AMVR_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(AMVR_ROOT)/flow/post_floorplan.tcl
@@ -93,6 +94,7 @@ export POST_CTS_TCL           = $(AMVR_ROOT)/flow/cts_post.tcl
 # Global route
 # ----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL         = $(AMVR_ROOT)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(AMVR_ROOT)/flow/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # ----------------------------------------------------------------------------
@@ -103,6 +105,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # guide passes before it had brought the markers from 88,401 to 71.
 export DETAILED_ROUTE_END_ITERATION = 11
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export POST_DETAIL_ROUTE_TCL        = $(AMVR_ROOT)/flow/detail_route_post.tcl
 
 # ----------------------------------------------------------------------------
 # Finishing

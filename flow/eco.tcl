@@ -83,6 +83,10 @@ set_global_routing_layer_adjustment M2    0.50
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.25
 global_route -start_incremental
+# A net that the repair changes is then timed on its incremental global
+# route instead of without wire (EST-0027 on run 09), while every other net
+# keeps its extraction.
+est::set_parasitics_src detailed_routing
 
 # Clock tree
 # Leaf nets with a slow edge at their far registers are split, and port
@@ -179,8 +183,11 @@ puts "eco: wires of $destroyed further signal nets removed; detailed routing alo
 # The last pass (stubborn tiles) grew the router from 32 to over 46 GB and
 # the kernel stopped it; on run 08 it cleared one marker of 52, so the
 # repair routing ends a pass earlier than the route stage.
+source $::env(AMVR_ROOT)/flow/supply_keepout.tcl
+amvr_keepout_add
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
     -droute_end_iter [expr {$::env(DETAILED_ROUTE_END_ITERATION) - 1}] -verbose 1
+amvr_keepout_remove
 
 filler_placement $::env(FILL_CELLS)
 global_connect

@@ -19,6 +19,12 @@ if {[catch {detailed_placement} message]} {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Supply via landings
+# ----------------------------------------------------------------------------
+source $::env(AMVR_ROOT)/flow/supply_keepout.tcl
+amvr_keepout_add
+
+# ----------------------------------------------------------------------------
 # Layers
 # ----------------------------------------------------------------------------
 set_routing_layers -signal M2-M7
@@ -30,6 +36,6 @@ set_global_routing_layer_adjustment M2    0.50
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.25
 
-# Timing is repaired after the tree and on the routed database, not at
-# global route, to bound the run time at this size.
+# The stock repair at global route is replaced by global_route_post.tcl,
+# which repairs slew and setup without the stock hold repair.
 set ::env(SKIP_INCREMENTAL_REPAIR) 1

@@ -126,7 +126,21 @@ if {abs($aspect - 4.0) > 0.05} {
     pass [format "core %.2f x %.2f um, %.3f:1" $core_width $core_height $aspect]
 }
 
-if {[setting CORE_UTILIZATION] != 48} { fail "CORE_UTILIZATION is [setting CORE_UTILIZATION], not 48" }
+# The outline is fixed at RTL freeze: die and core must be exactly the
+# settings' coordinates
+set die [$block getDieArea]
+set die_found  [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { format %.3f [amvr_plan::um $value] }]
+set core_found [lmap value [list $core_x_low $core_y_low $core_x_high $core_y_high] { format %.3f $value }]
+set die_wanted  [lmap value [setting DIE_AREA] { format %.3f $value }]
+set core_wanted [lmap value [setting CORE_AREA] { format %.3f $value }]
+if {$die_found ne $die_wanted} {
+    fail "die ($die_found) is not the frozen outline ($die_wanted)"
+} elseif {$core_found ne $core_wanted} {
+    fail "core ($core_found) is not the frozen core ($core_wanted)"
+} else {
+    pass [format "die %s, %.1f um2, and core as frozen" $die_found \
+              [expr {([lindex $die_found 2] - [lindex $die_found 0]) * ([lindex $die_found 3] - [lindex $die_found 1])}]]
+}
 set sized [odb::dbDoubleProperty_find $block amvr_sized_area]
 if {$sized eq "NULL"} {
     fail "the database does not record the area its outline was sized from"
