@@ -52,7 +52,7 @@ set scan_count  [llength [get_ports scan_in*]]
 set scan_height [expr {($core_y_high - $west_low) / $scan_count}]
 for {set chain 0} {$chain < $scan_count} {incr chain} {
     set low [expr {$west_low + $chain * $scan_height}]
-    set pair [amvr_pin_names [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"]]
+    set pair [amvr_pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
     set_io_pin_constraint -pin_names $pair -region left:$low-[expr {$low + $scan_height}]
     lappend west_pins {*}$pair
 }
