@@ -60,6 +60,12 @@ in ``clk_core`` (37,600 flops at most) and 47 in ``clk_reg``. No chain
 crosses a clock domain or ends on a synchronizer's first stage. Every
 clock gate is an ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``.
 
+Each interpolator lane has a clock gate of its own. It is open for the
+``clk_core`` edge that takes a column into the lane and for the two edges
+after it, which carry the column through the lane's three register stages.
+Outside reset and scan shift the gate is closed at every other edge, and an
+idle lane holds its last prediction.
+
 2.2 Resets
 ----------
 

@@ -8,7 +8,9 @@
 # design, and its netlists and mutants are flat. Shown to fail on a copy of
 # rtl/ whose u_slices_high adder inverts slices[25] in the carry term of
 # position 10 (the carry into slices[26]): the first snapshot reads
-# SNAP_SLICES 0x06000009 where 0x02000009 is expected.
+# SNAP_SLICES 0x06000009 where 0x02000009 is expected. Also on a copy whose
+# lane 1 active_stage1 is stuck at 1: its clock gate is reported open in
+# the first idle cycle after the power-on reset.
 
 set -uo pipefail
 
@@ -53,7 +55,8 @@ fi
 
 # Runs: name, plusargs, the CHECK lines that the run must print
 runs=(
-  "slice_carry|+test=slices +slices_start=01fffff0|slice_carry"
+  "slice_carry|+test=slices +slices_start=01fffff0|slice_carry lane_gates"
+  "reset_core|+test=reset_core|lane_gates"
 )
 
 failed=0
