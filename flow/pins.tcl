@@ -40,16 +40,18 @@ set_io_pin_constraint -pin_names [amvr_pin_names desc_*] -region top:[join $desc
 set res_span [list [lindex [amvr_plan::span hash_a_1] 1] [lindex [amvr_plan::span hash_b_0] 0]]
 set_io_pin_constraint -pin_names [amvr_pin_names res_*] -region bottom:[join $res_span -]
 
-# West: register port, clocks, resets and test, above table A
+# West: register port, clocks, resets and test at the top, above table A.
+# Below them each chain's scan input and output share a slice of the edge,
+# in chain order from the bottom, so the stitch can give every chain a band
+# of flops beside its own ports. The placer fails on nested regions, so the
+# slices and the top group do not overlap.
 set west_low  [expr {$core_y_low + $bank_height + $amvr_plan::keepout}]
+set west_top  [expr {$core_y_high - 30.0}]
 set west_pins [amvr_pin_names {reg_* clk_* rst_* scan_en test_*}]
-set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$core_y_high
+set_io_pin_constraint -pin_names $west_pins -region left:$west_top-$core_y_high
 
-# Each chain's scan input and output share a slice of the west edge, in
-# chain order from the bottom, so the stitch can give every chain a band of
-# flops beside its own ports
 set scan_count  [llength [get_ports scan_in*]]
-set scan_height [expr {($core_y_high - $west_low) / $scan_count}]
+set scan_height [expr {($west_top - $west_low) / $scan_count}]
 for {set chain 0} {$chain < $scan_count} {incr chain} {
     set low [expr {$west_low + $chain * $scan_height}]
     set pair [amvr_pin_names [list "scan_in\[$chain\]" "scan_out\[$chain\]"]]
