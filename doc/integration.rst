@@ -16,7 +16,7 @@ edges. The behaviour at the ports is given in the interface specification
 (*Outcrop-AMVR interface specification*), and the floorplan, clocking and
 grid are derived in the design specification (*Outcrop-AMVR design
 specification*). ``make views`` writes the hand-off views of the final
-database into ``build/views/`` (section 6).
+database into ``build/views/`` (section 7).
 
 1 Outline and pins
 ==================
@@ -104,7 +104,57 @@ decided. The static drop measured at placement is 18.48% on VDD and
 18.28% on VSS at 275.5 mW (run 03), and it stands open in
 ``signoff/pending``.
 
-3 Clocks
+3 Reduced stack
+===============
+
+The block is built on a technology set-up that ``make platform`` derives
+from the installed ASAP7 kit (``flow/platform.tcl``). It is written to
+``build/flow/platform/asap7``, where the files that it does not edit are
+links into the kit, so the kit itself stays unchanged. The set-up removes
+V7, M8, V8 and M9, and with them V9 and Pad, which would otherwise join M7
+to nothing. The table gives what is removed from each derived file.
+
+============================== ============================================
+File                           Removed
+============================== ============================================
+technology LEF                 the ``LAYER`` sections of the six layers,
+                               and every ``VIA`` and ``VIARULE`` section
+                               that names one of them
+``setRC.tcl`` (RC tables)      the ``set_layer_rc`` lines of V7 and V8, the
+                               only removed layers that the kit's table
+                               lists
+``rcx_patterns.rules``         the sections of metals 8 to 10 (M8, M9 and
+                               Pad) and every section measured against one
+                               of them, and ``LayerCount`` becomes 7
+``openRoad/make_tracks.tcl``   the routing tracks of those layers
+KLayout ``asap7.lyt``          the connections through those layers
+============================== ============================================
+
+The routing layers are set by the flow settings (``flow/config.mk``): M2
+to M7 for signals and M4 to M7 for clocks. The kit's own default top
+routing layer is already M7, and ``make platform`` stops with an error if
+the kit's ``config.mk`` no longer sets it so.
+
+Three checks hold the build to the seven layers:
+
+- ``make platform`` ends by reading its own output. It fails if the
+  technology LEF still names one of the six removed layers or has lost
+  one of M1 to M7 or V1 to V6, if ``setRC.tcl`` still names M8, M9, V7
+  or V8, or if a metal section of the extraction rules is numbered above
+  7.
+- ``make check-gds-layers`` (``scripts/check_gds_layers.py``, a step of
+  ``make signoff``) reads the final GDS with KLayout and counts the shapes
+  on GDS layers 75 (V7), 80 (M8), 85 (V8) and 90 (M9), every datatype,
+  flat through the hierarchy. It fails on any such shape, and also on a
+  file that it cannot read or that holds no shapes. ``make views`` runs
+  the same script on the GDS of the hand-off.
+- ``make views`` fails if the abstract has a shape on M8, M9, V7 or V8.
+
+The sign-off configuration reads the derived technology LEF and sets M7
+as the top layer for signals and supplies (``signoff/amvr.toml`` and its
+limits), which the sign-off routing check holds the layout to.
+
+4 Clocks
 ========
 
 Both clocks enter at the west end and are asynchronous to each other.
@@ -146,7 +196,7 @@ to 51 ps before it). The early
 edge covers most of the banks' 50 ps input hold. It is part of the tree
 inside the block and needs nothing from the chip.
 
-4 Resets
+5 Resets
 ========
 
 Each domain has an active-low reset pin. Both pins are asynchronous. The
@@ -193,7 +243,7 @@ In ``test_mode`` the reset pins reset the logic directly, so that capture
 can control them. The functional SDC bounds only the wire from each reset
 pin to its synchronizer, to 1,000 ps, and gives the pins no hold check.
 
-5 Scan
+6 Scan
 ======
 
 Every flip-flop is a scan flip-flop, and the ports carry 48 chains. The
@@ -218,7 +268,7 @@ chain of odd length delivers its input inverted. The length of each chain and
 whether it inverts follow from the stitch of the final database, and
 ``make scan-shift`` prints both (``build/flow/scan_shift_base.log``).
 
-6 Timing views
+7 Timing views
 ==============
 
 ``make views`` runs ``scripts/views.tcl`` on the final database
@@ -277,7 +327,7 @@ holds them at 0. The models cover the functional mode only. The slack of
 the block in each mode and corner is in the sign-off report,
 ``build/signoff/amvr/report.json``.
 
-7 Port budgets
+8 Port budgets
 ==============
 
 The functional SDC (``constraints/amvr_func.sdc``) gives every port a
