@@ -16,7 +16,8 @@ edges. The behaviour at the ports is given in the interface specification
 (*Outcrop-AMVR interface specification*), and the floorplan, clocking and
 grid are derived in the design specification (*Outcrop-AMVR design
 specification*). ``make views`` writes the hand-off views of the final
-database into ``build/views/`` (section 7).
+database into ``build/views/`` (section 7). Each figure below names the
+run that measured it, and the figures of the final run are in its views.
 
 1 Outline and pins
 ==================
@@ -24,12 +25,12 @@ database into ``build/views/`` (section 7).
 1.1 Outline
 -----------
 
-The block is a 4:1 strip. The core is sized for 48% utilization of the
-synthesized area with the banks counted (design specification, section
-7), and a margin of 2.16 um, eight rows, surrounds it on every side. The
-outline of the final database is the ``SIZE`` of ``build/views/amvr.lef``.
-The abstract blocks each layer that the block uses over its whole extent,
-M1 to M7 included, and the chip reaches the block only at its pins.
+The block is a 4:1 strip. Its outline was frozen at RTL freeze, and the
+design specification gives its corners (section 7). A margin of eight
+rows surrounds the core on every side. The ``SIZE`` of
+``build/views/amvr.lef`` is that outline. The abstract blocks every layer
+from M1 to M7 over the whole outline, so the chip reaches the block only
+at its pins and routes nothing over it.
 
 1.2 Signal pins
 ---------------
@@ -42,23 +43,35 @@ the banks because their obstructions stop at M4. West pins are on M4.
 Pins are at least 0.192 um apart. The table gives the pins of each
 interface, 473 in all.
 
-=============== ====== ====== ===== ==========================================
-Interface       Edge   Layer  Pins  Region
-=============== ====== ====== ===== ==========================================
-``pix_``        north  M5     66    over the west pair of CTU banks
-``ref_``        north  M5     66    over the four pairs of reference banks
-``desc_``       north  M5     66    over the east pair of CTU banks
-``res_``        south  M5     98    between the two presence-table groups
-``reg_``        west   M4     75    from above table A to the core's top edge
-clocks, resets  west   M4     4     as ``reg_``
-scan, test      west   M4     98    as ``reg_``
-=============== ====== ====== ===== ==========================================
+=========================== ====== ====== ===== ==============================
+Interface                   Edge   Layer  Pins  Region
+=========================== ====== ====== ===== ==============================
+``pix_``                    north  M5     66    over the west pair of CTU
+                                                banks
+``ref_``                    north  M5     66    over the four pairs of
+                                                reference banks
+``desc_``                   north  M5     66    over the east pair of CTU
+                                                banks
+``res_``                    south  M5     98    between the two
+                                                presence-table groups
+``reg_``                    west   M4     75    the top 30 um of the west
+                                                edge
+clocks, resets              west   M4     4     as ``reg_``
+``scan_en``, ``test_mode``  west   M4     2     as ``reg_``
+``scan_in``, ``scan_out``   west   M4     96    one slice of the edge for
+                                                each chain, from above
+                                                table A up to the ``reg_``
+                                                group
+=========================== ====== ====== ===== ==============================
 
 The north interfaces lie from west to east in the order ``pix_``,
-``ref_``, ``desc_``, each over the banks that it fills. Inside its region
-the pin placer orders the pins for the shortest wires, so the bits of a
-bus are not in index order and the interfaces of the west edge are
-interleaved. The abstract gives the box of every pin.
+``ref_``, ``desc_``, each over the banks that it fills. On the west edge
+the scan ports are placed in chain order, chain 0 lowest, and the two
+ports of a chain share its slice, so that the chain runs out from its
+ports and back (section 6). Inside its region the pin placer orders the
+pins for the shortest wires, so the bits of a bus are not in index order
+and the interfaces of the west group are interleaved. The abstract gives
+the box of every pin.
 
 2 Power
 =======
@@ -70,39 +83,57 @@ The grid uses M1 and M2 followpins, vertical straps on M5, horizontal
 straps on M6 and vertical straps on M7 (design specification, section 8).
 The table gives the straps of the two top layers, which signals share
 (``flow/pdn.tcl``). The share is the part of the layer's tracks that the
-straps block, counted with the wide-metal spacing, as the floorplan check
-measured it in run 04. The specification allows 25% on each.
+straps block, counted with the wide-metal spacing, as the final check
+measured it in run 09. The specification allows 25% on each.
 
 ====== ========== =========== =========== ================= ========
 Layer  Direction  Width (um)  Pitch (um)  Straps            Share
 ====== ========== =========== =========== ================= ========
 M7     vertical   0.544       5.440       VSS, VDD pair     24.8%
-M6     horizontal 0.544       5.760       VSS, VDD pair     23.2%
+M6     horizontal 0.544       5.760       VSS, VDD pair     23.5%
 ====== ========== =========== =========== ================= ========
 
 The two straps of a pair are 0.096 um apart, and on M7 the VSS strap
 lies west of the VDD strap. Each M7 strap runs from the south edge to the
-north edge, and both of its ends are pins of its net on M7. These pins
-are the feed points, one VSS and one VDD pin every 5.44 um on each of the
-two edges. They are the ``VDD`` and ``VSS`` pins of
-``build/views/amvr.lef``.
+north edge, and both of its ends are pins of its net on M7, as wide as
+the strap. These pins are the feed points, one VSS and one VDD pin every
+5.44 um on each of the two edges (206 of each net in run 07). They are
+the ``VDD`` and ``VSS`` pins of ``build/views/amvr.lef``, and ``make
+views`` checks that the abstract holds every one of them, on M7 only.
 
 The chip grid must meet all feed points on M7, at both ends of each
 strap and for both rails. The drop of the block is computed with each
 strap fed at both ends. Under a uniform load a strap fed at one end only
 drops about four times as much.
 
-2.2 Drop budget
----------------
+2.2 Current and drop
+--------------------
 
-The specification allows a static drop of 3% per rail, with 3 mW counted
-for each active bank. That limit applies to the block fed as given, with
-the feed points held at the supply. In the chip the drop of the chip grid
-up to the feed points adds to that of the block. In a hierarchy the limit
-is therefore shared between the levels, and the share of the block is not
-decided. The static drop measured at placement is 18.48% on VDD and
-18.28% on VSS at 275.5 mW (run 03), and it stands open in
-``signoff/pending``.
+The table gives the load at the workload, as the sign-off command
+measured it on run 07 at the typical corner (0.70 V). Each bank counts
+with 3 mW, as the specification sets, because the bank model carries no
+power, so the bank share is an estimate.
+
+================================ ==========================================
+Quantity                         Run 07
+================================ ==========================================
+power, cells and banks           167.2 mW
+of which the 20 banks            60 mW
+current in each rail             239 mA
+current per feed point, mean     1.16 mA (206 feed points of each net)
+static drop, VDD                 2.39% (16.7 mV)
+static drop, VSS                 2.23% (15.6 mV)
+================================ ==========================================
+
+The current is not spread evenly over the feed points, and no figure per
+point is reported. The drop holds with every feed point at the supply.
+In the chip the drop of the chip grid up to the feed points adds to that
+of the block, so the specification's 3% per rail must be shared between
+the two levels. At run 07's figures the block takes 2.39% of it on VDD,
+which leaves 0.61% (4.3 mV) for the chip grid. ``build/views/ir/ir.rpt``
+gives the worst and average drop of the final run at its workload power,
+and ``build/views/ir/drop_map_VDD.csv`` and ``drop_map_VSS.csv`` give the
+worst drop in each 5.44 um tile.
 
 3 Reduced stack
 ===============
@@ -170,38 +201,49 @@ clk_reg     4.000 ns   5.000 ns   register port and its side of the crossings
 =========== ========== ========== ============================================
 
 Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes. Each
-clock pin drives a clock tree inside the block. The timing models give
-the insertion delay of the tree at each corner as the
-``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of the clock
-pins, and the load of the pin as its capacitance
-(``build/views/amvr_slow.lib`` and the other two models).
+clock pin drives a clock tree inside the block. The table gives the
+insertion delay that has been measured, as the mean arrival of the
+rising edge at the registers.
 
-The tree builder balances the clock gates against the free registers
-only coarsely, so ``flow/clock_balance.tcl`` evens out the branches after
-it: it delays the free register tree and the early gates with buffer
-chains and moves late gates to earlier nets of the free tree. In run 07
-this put the ``clk_core`` registers at a mean of 774.9 ps at SS after the
-tree stage (placement parasitics; run 06 without it: 722.8 ps, with the
-gated groups spread from 81 ps before to 101 ps after the mean). On the
-routed database, ``flow/eco_clock.tcl`` gives a leaf buffer a twin among
-its far registers where their clock slew exceeds 60 ps at the slow
-corner, and delays registers at the end of a port's worst path that are
-clocked more than 40 ps before the mean (run 09: five leaves split, four
-registers delayed by one buffer each).
+=========== ======= ============ ==============================================
+Clock       Corner  Insertion    Measured
+=========== ======= ============ ==============================================
+clk_core    SS      731.9 ps     run 07, sign-off, extracted parasitics
+clk_reg     SS      273.2 ps     run 07, after the clock tree stage, placement
+                                 parasitics
+=========== ======= ============ ==============================================
+
+Run 09 changed the routed tree of run 07 only locally: five leaf buffers
+got a twin among their far registers, and four port registers got one
+delay buffer each. The insertion delays of the final run at SS, TT and FF
+come from its views. Each report ``build/views/timing/MODE_CORNER.rpt``
+gives, for each clock, the mean arrival at the registers, the earliest
+and latest arrival at the registers and at the banks, the worst clock-pin
+slew, and the port registers against the mean. The timing models give
+the same tree as the ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs of the clock pins, and the load of each clock pin as its
+capacitance. Their setup, hold and clock-to-output arcs start at the
+clock pins and include the tree, so the chip times the block by them
+with no latency of its own for the block.
+
+The sign-off command requires every register on a port path to be
+clocked within 5% of the period from its clock's mean arrival (50 ps for
+``clk_core``) at every corner, and every clock pin to have at most 60 ps
+of slew at the typical corner. Run 09 met both.
 
 Each of the 20 banks has its clock pin fed by a separate buffer on the
 ``clk_core`` tree, chosen so that the banks' clock arrives about 40 ps
 before the mean arrival at the registers at the slow corner (run 07: 26
-to 51 ps before it). The early
-edge covers most of the banks' 50 ps input hold. It is part of the tree
-inside the block and needs nothing from the chip.
+to 51 ps before it). The early edge covers most of the banks' 50 ps input
+hold. It is part of the tree inside the block and needs nothing from the
+chip.
 
 5 Resets
 ========
 
 Each domain has an active-low reset pin. Both pins are asynchronous. The
 chip may assert and release them at any time, because each is sampled
-through a synchronizer of its domain's clock before it resets any logic
+by three flip-flops of its domain's clock before it resets any logic
 (interface specification, section 5.1). Both clocks must run during
 either reset. The table gives the minimum low times (interface
 specification, section 5.3).
@@ -239,9 +281,14 @@ rst_reg_n   Returns the held and committed parameter sets to  5.2, 4.3, 6
             repeats it.
 =========== ================================================= ============
 
-In ``test_mode`` the reset pins reset the logic directly, so that capture
-can control them. The functional SDC bounds only the wire from each reset
-pin to its synchronizer, to 1,000 ps, and gives the pins no hold check.
+The functional SDC times each reset pin only to the first flop of its
+synchronizer. The path must end within 1,000 ps of the mean clock
+arrival at its domain's registers, and the 500 ps input delay leaves
+500 ps of it to the wire inside the block. The pins have no hold
+check. In the timing models each reset pin therefore has a setup arc and
+no hold arc. With ``test_mode`` high the reset pins reset the logic
+directly, so that capture can control them. That path is timed in no
+mode, and the shift mode holds both pins inactive by case analysis.
 
 6 Scan
 ======
@@ -256,62 +303,99 @@ Chains      Ports                                     Clock
 47          ``scan_in[47]``, ``scan_out[47]``         clk_reg
 =========== ========================================= ============
 
-No chain crosses a clock domain. In the shift mode ``scan_en`` and
-``test_mode`` are held at 1 by case analysis and both clocks run at
-200 MHz. In functional operation both must be held at 0. Each clock
-gate takes ``scan_en`` as its test enable, and all gates are open while
-the chains shift.
+No chain crosses a clock domain or ends on the first stage of a
+synchronizer. Each chain starts and ends beside its two ports on the
+west edge (section 1.2). The scan flip-flop of the kit (SDFH) has only
+the inverted output QN. Each flop therefore passes its inverted state to
+the next one, and a chain of odd length delivers its input inverted. In
+run 09, which kept the stitch of run 07, the chains held 31,460 scan
+flops, 406 to 661 a chain. The length of each chain and whether it
+inverts follow from the stitch of the final database, and ``make
+scan-shift`` prints both (``build/flow/scan_shift_base.log``).
 
-The scan flip-flop of the kit (SDFH) has only the inverted output QN.
-Each flop therefore passes its inverted state to the next one, and a
-chain of odd length delivers its input inverted. The length of each chain and
-whether it inverts follow from the stitch of the final database, and
-``make scan-shift`` prints both (``build/flow/scan_shift_base.log``).
+The table gives the pin levels in each state.
+
+============ =========== ============= ============== ==============
+State        ``scan_en`` ``test_mode`` ``rst_core_n`` ``rst_reg_n``
+============ =========== ============= ============== ==============
+functional   0           0             from the chip  from the chip
+shift        1           1             1              1
+capture      0           1             from the       from the
+                                       tester         tester
+============ =========== ============= ============== ==============
+
+Each clock gate takes ``scan_en`` as its test enable, so every gate is
+open while the chains shift. In shift both clocks run at 200 MHz, and each
+chain shifts on the rising edge of its own clock. Against the mean clock
+arrival at the registers (section 8), the shift SDC lets ``scan_in``
+change from 0 to 2.0 ns after an edge, and ``scan_out`` is valid from
+3.0 ns after an edge until the next one (``constraints/amvr_shift.sdc``).
+The scan shift simulation changes ``scan_in`` and samples ``scan_out`` on
+the falling edge. The two timed modes hold ``scan_en`` and ``test_mode``
+constant, so a change of either pin is timed in no mode. The tester
+changes them only while both clocks are stopped and lets ``scan_en``
+settle across the block before the next edge. Capture is not a timed mode of its own. Its
+register paths are the functional ones, which ``func`` times at 1.0 GHz,
+and its reset paths are the untimed ones of section 5.
 
 7 Timing views
 ==============
 
-``make views`` runs ``scripts/views.tcl`` on the final database
-(``build/flow/results/asap7/amvr/base/6_final.odb``) and writes the files
-in the table into ``build/views/``.
+``make views`` runs ``scripts/views.tcl`` and ``scripts/ir.tcl`` on the
+final database (``build/flow/results/asap7/amvr/base/6_final.odb``) and
+writes the files in the table into ``build/views/``. It is the last step
+of ``make signoff``, because the IR report takes the power of every
+instance from the sign-off run's power check on the same database
+(``build/signoff/amvr/power/instances.tsv``). Every step fails on a
+missing input or an empty report section, and the last one fails if a
+file of the table is missing.
 
-==================== ========================================================
-File                 Content
-==================== ========================================================
-amvr.lef             abstract with the outline, the signal and feed-point
-                     pins, and M1 to M7 blocked
-amvr_slow.lib        timing model at the slow corner
-amvr_typical.lib     timing model at the typical corner
-amvr_fast.lib        timing model at the fast corner
-amvr.v               netlist, without tap, fill and decap cells
-amvr.sdc             functional constraints as read on the final database at
-                     the slow corner
-amvr.spef            extracted parasitics of the final database
-amvr.gds             layout, in which the bank cells are empty because the
-                     kit's bank has no layout
-==================== ========================================================
+============================ ==================================================
+File                         Content
+============================ ==================================================
+amvr.lef                     abstract with the outline, the signal pins, the
+                             feed points, and M1 to M7 blocked
+amvr.gds                     layout, in which the bank cells are empty because
+                             the kit's bank has no layout
+amvr.v                       netlist, without tap, fill and decap cells
+amvr.spef                    extracted parasitics of the final database
+amvr_CORNER.lib              timing model of the ``func`` mode at the
+                             ``slow``, ``typical`` or ``fast`` corner
+amvr_MODE.sdc                the SDC of ``func`` or ``shift``, as the sign-off
+                             run reads it
+timing/MODE_CORNER.rpt       setup and hold summary, worst path of each clock
+                             and of each port group, port budgets and clock
+                             tree figures, for ``func`` and ``shift`` at
+                             ``slow``, ``typical`` and ``fast``
+timing/MODE_CORNER.sdc       the constraints of that mode as read at that
+                             corner, written back
+ir/ir.rpt                    worst and average static drop on VDD and VSS at
+                             the workload's power
+ir/drop_map_NET.csv          worst drop on VDD or VSS in each 5.44 um tile,
+                             north row first
+ir/voltage_NET.csv           voltage at every instance supply pin
+summary.rpt                  worst setup and hold slack of each mode and
+                             corner, and the drop of each rail
+============================ ==================================================
 
-The table gives the corners of the models. Each uses the kit's NLDM
-Liberty of the three threshold flavours at its corner.
+The table gives the corners. Each model and report uses the kit's NLDM
+Liberty of the three threshold flavours at its corner. The kit's
+extraction rules hold one corner, so one SPEF serves all three, as in
+sign-off.
 
 =========== ============ ==================
-Model       Kit corner   Conditions
+Corner      Kit corner   Conditions
 =========== ============ ==================
 slow        SS           0.63 V, 100 C
 typical     TT           0.70 V, 25 C
 fast        FF           0.77 V, 0 C
 =========== ============ ==================
 
-The bank (``fakeram_256x64``) has a typical view only, which every corner
-uses. Every figure for the banks at SS and FF is therefore an estimate,
-and the constraints derate the banks by 10% instead of 5%. No arc of the
-models passes through a bank, because every input is registered at the
-port and every output comes from a flip-flop.
-
-Each model is written in a separate OpenROAD session with only its
-corner loaded. With several corners loaded, ``write_timing_model`` gives
-each view the clock to output of the slow corner, and the fast view would
-then hide hold misses at the top.
+The models cover the functional mode only. The shift mode is given by its
+SDC and its reports. Each model and each report comes from an OpenROAD
+session of its own with only its corner loaded. With several corners
+loaded, ``write_timing_model`` gives each view the clock to output of the
+slow corner, and the fast view would then hide hold misses at the top.
 
 The models are written from the functional SDC, on the extracted
 parasitics and with propagated clocks. The clock ports are read without
@@ -323,9 +407,23 @@ the delay of that buffer into the net of the pin. The arcs carry no
 on-chip variation, since ``write_timing_model`` leaves the derates of the
 SDC out, and the derates of the chip apply to them as to any cell.
 ``scan_en`` and ``test_mode`` have no arcs, because the functional SDC
-holds them at 0. The models cover the functional mode only. The slack of
-the block in each mode and corner is in the sign-off report,
-``build/signoff/amvr/report.json``.
+holds them at 0. No arc passes through a bank, because every input is
+registered at the port and every output comes from a flip-flop. The
+reports read the SDC as it is, clock drivers included.
+
+The mode SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so
+they need the installed sign-off command. ``timing/MODE_CORNER.sdc`` holds
+the same constraints with the reference pins and bounds resolved at that
+corner. Its reference pins are clock pins inside the block, so it serves
+the flat netlist, not the models.
+
+Two kinds of figure in the views are estimates. The bank
+(``fakeram_256x64``) has a typical timing view only, which every corner
+uses, so every path through a bank at SS and FF is an estimate, and the
+constraints derate the banks by 10% instead of 5%. The bank model carries
+no power, so the IR report counts 3 mW for each bank, the specification's
+figure, and the drop rests on that estimate. The power of the cells is
+that of the workload run at the typical corner.
 
 8 Port budgets
 ==============
@@ -354,5 +452,9 @@ Ports                   Clock     Input max  Input min  Output max Output min
 ======================= ========= ========== ========== ========== ==========
 
 The specification gives no budget for ``res_ready``, so it takes the
-strictest input budget, 500 ps. In the shift mode every port has 2.0 ns
-in and out on its own clock (``constraints/amvr_shift.sdc``).
+strictest input budget, 500 ps. In the shift mode every port but the
+clocks, the resets, ``scan_en`` and ``test_mode`` has 2.0 ns in and out on
+its own clock (``constraints/amvr_shift.sdc``). The port budgets section
+of each timing report gives the budgets as read, by interface, with the
+worst setup and hold slack of each group and the reference pin of each
+clock.
