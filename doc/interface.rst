@@ -22,8 +22,9 @@ ports and registers, so that the block can be verified from it alone.
 
 Every link is valid/ready. A beat transfers on a rising edge of
 ``clk_core`` where valid and ready are both high. Valid never waits for
-ready. Every input is registered at the port and every output comes
-straight from a flip-flop. The table lists all ports.
+ready. Every input of the links and of the register port is registered
+at the port, and every output comes straight from a flip-flop. The table
+lists all ports.
 
 ============== ===== ====== ========== ==========================================
 Port           Dir   Width  Clock      Function
@@ -60,6 +61,11 @@ The ``desc_``, ``pix_`` and ``ref_`` pins lie on the north edge, the
 ``res_`` pins on the south edge, and the register port, clocks, resets and
 test pins on the west edge. ``scan_en`` and ``test_mode`` must be held at
 0 in functional operation.
+
+The scan chains are inserted after synthesis. In the RTL ``scan_out`` is
+0 and ``scan_in`` is not read, and ``scan_en`` only opens the clock
+gates. The chains exist in the netlist, which shifts them as the
+integration notes give it (*Outcrop-AMVR integration notes*, section 6).
 
 1.2 Pixel and byte order
 ------------------------
@@ -503,6 +509,15 @@ rst_reg_n   8 clk_reg cycles and 32 clk_core cycles 32 ns
 An access in the first cycle after a reset ends is legal: a request or a
 beat that is presented then is held until the port's ready or acknowledge
 rises.
+
+5.4 Test mode
+-------------
+
+With ``test_mode`` high, each reset pin resets its domain directly,
+without the synchronizer, so that scan capture can control it. While the
+pin is low, the handshake outputs of its domain are low from the first
+rising edge of its clock: ``desc_ready``, ``pix_ready``, ``ref_ready``
+and ``res_valid`` for ``rst_core_n``, and ``reg_ack`` for ``rst_reg_n``.
 
 6 Ordering where requests meet
 ==============================
