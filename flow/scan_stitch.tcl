@@ -88,6 +88,10 @@ proc scan_port_y {block name} {
     return [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc scan_is_first_stage {inst} {
+    return [regexp {sync[^.]*\.stage1} [$inst getName]]
+}
+
 proc scan_gate {inst} {
     return [[[$inst findITerm CLK] getNet] getName]
 }
