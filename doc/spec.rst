@@ -51,7 +51,9 @@ and late on cells and nets, and 10% on the SRAM banks, which have a
 typical timing view only.
 
 In ``shift`` mode ``scan_en`` and ``test_mode`` are 1 by case analysis and
-both clocks run at 200 MHz. In ``func`` both are 0.
+both clocks run at 200 MHz. The tester holds both reset pins inactive
+while it shifts, so ``rst_core_n`` and ``rst_reg_n`` are 1 by case
+analysis in that mode too. In ``func`` ``scan_en`` and ``test_mode`` are 0.
 
 Every flip-flop is a scan flip-flop. The chain count follows the flop
 count: the first placement held 30,617 flops in ``clk_core``, and at most
@@ -59,6 +61,14 @@ count: the first placement held 30,617 flops in ``clk_core``, and at most
 in ``clk_core`` (37,600 flops at most) and 47 in ``clk_reg``. No chain
 crosses a clock domain or ends on a synchronizer's first stage. Every
 clock gate is an ``ICGx1_ASAP7_75t_R`` whose test enable is ``scan_en``.
+
+All scan ports lie on the west edge, each chain's input and output side
+by side. The chains are stitched on the global placement. The flops of
+``clk_core`` are cut by height into one band for each chain, and a chain
+runs east along the lower half of its band and back west along the upper
+half, so that it starts and ends near its ports. Inside each 20 um of a
+band the flops behind one clock gate follow each other, so that few links
+join branches with different insertion delays.
 
 Each interpolator lane has a clock gate of its own. It is open for the
 ``clk_core`` edge that takes a column into the lane and for the two edges
