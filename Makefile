@@ -68,7 +68,7 @@ define stage
 	fi
 endef
 
-.PHONY: all platform synth floorplan place resize cts grt route eco final ir check-floorplan check-final fourstate check-gds-layers scan-shift views ci signoff clean-flow
+.PHONY: all platform synth floorplan place resize cts grt route eco final ir check-floorplan check-final fourstate check-gds-layers scan-shift views picture ci signoff clean-flow
 
 all: place
 
@@ -140,6 +140,18 @@ views: final
 	  IR_POWER_FILE=$(VIEWS_POWER) IR_REPORT=$(VIEWS_DIR)/ir $(OPENROAD) scripts/ir.tcl 2>&1 | tee $(VIEWS_LOG)_ir.log
 	set -o pipefail; $(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS_DIR)/amvr.gds 2>&1 | tee $(VIEWS_LOG)_gds.log
 	STEP=check VIEWS=$(VIEWS_DIR) tclsh scripts/views.tcl
+
+# ============================================================================
+# Floorplan picture
+# ============================================================================
+# Cells by unit, banks by kind, pins by interface
+PICTURE_CELLS := $(abspath $(BUILD))/picture_cells.txt
+PICTURE       := $(abspath $(BUILD))/floorplan.png
+PICTURE_WIDTH ?= 1600
+
+picture: final
+	ODB=$(RESULTS)/6_final.odb OUT=$(PICTURE_CELLS) $(OPENROAD) scripts/dump_cells.tcl
+	$(PYTHON_EXE) scripts/picture.py $(PICTURE_CELLS) $(PICTURE) $(PICTURE_WIDTH)
 
 # ============================================================================
 # Checks on the placed design

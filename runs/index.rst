@@ -56,4 +56,7 @@ and ``placed_run02.png`` that of run 02, both drawn by
 ``scripts/picture.py`` from an instance dump of ``scripts/dump_cells.tcl``:
 flip-flops coloured by unit (blue interpolator, red SATD engines, green
 region buffers, purple crossbar, cyan scheduler, brown hash unit), other
-cells grey, banks orange.
+cells grey, banks orange. ``floorplan.png`` is drawn from the final
+database by ``make picture`` (``scripts/dump_cells.tcl`` and
+``scripts/picture.py``), with the cells coloured by unit, the banks by
+kind and the signal pins by interface.
