@@ -524,8 +524,11 @@ foreach clock [all_clocks] {
     set mean [mean_clock_arrival $clock_name]
     set reference [expr {[dict exists $references $clock_name] ? [dict get $references $clock_name] : "none (ideal clock)"}]
 
-    set kind [expr {[get_property $clock is_propagated] ? "propagated" : "ideal"}]
-    append table [format "%s, period %.0f ps, %s\n" $clock_name [get_property $clock period] $kind]
+    if {![get_property $clock is_propagated]} {
+        append table [format "%s, period %.0f ps, ideal, so no tree figures\n\n" $clock_name [get_property $clock period]]
+        continue
+    }
+    append table [format "%s, period %.0f ps, propagated\n" $clock_name [get_property $clock period]]
     append table [format "  %-34s %s\n" "port delays count from" $reference]
     append table [format "  %-34s %.1f ps\n" "mean arrival at the registers" $mean]
     foreach {label entries} [list registers $registers banks $banks] {
@@ -566,7 +569,7 @@ views_section "Clocks" {
     report_clock_skew -setup -digits 1
     report_clock_skew -hold -digits 1
     set text
-} "mean arrival"
+} "period"
 
 close $report
 puts "views: timing/$name.rpt written"
