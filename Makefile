@@ -124,21 +124,22 @@ VIEWS_RUN  = AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(RESULTS
 # wrote it on the final database
 VIEWS_POWER ?= build/signoff/amvr/power/instances.tsv
 
-# Abstract, netlist and copies first. Each corner's timing model and each
-# mode and corner's reports come from a session of their own. Then the
-# static drop, the GDS layers and the completeness of the hand-off.
+# Abstract, netlist and copies first, then the GDS layers and the static
+# drop, which fail soonest. Each corner's timing model and each mode and
+# corner's reports come from a session of their own. Last, the
+# completeness of the hand-off.
 views: final
 	rm -rf $(VIEWS_DIR)
 	set -o pipefail; STEP=abstract $(VIEWS_RUN) 2>&1 | tee $(VIEWS_LOG)_abstract.log
+	set -o pipefail; $(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS_DIR)/amvr.gds 2>&1 | tee $(VIEWS_LOG)_gds.log
+	set -o pipefail; AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) PLACED=$(RESULTS)/6_final.odb \
+	  IR_POWER_FILE=$(VIEWS_POWER) IR_REPORT=$(VIEWS_DIR)/ir $(OPENROAD) scripts/ir.tcl 2>&1 | tee $(VIEWS_LOG)_ir.log
 	set -o pipefail; for corner in slow typical fast; do \
 	  STEP=liberty CORNER=$$corner $(VIEWS_RUN) 2>&1 | tee $(VIEWS_LOG)_liberty_$$corner.log || exit 1; \
 	done
 	set -o pipefail; for mode in func shift; do for corner in slow typical fast; do \
 	  STEP=timing MODE=$$mode CORNER=$$corner $(VIEWS_RUN) 2>&1 | tee $(VIEWS_LOG)_$${mode}_$$corner.log || exit 1; \
 	done; done
-	set -o pipefail; AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) PLACED=$(RESULTS)/6_final.odb \
-	  IR_POWER_FILE=$(VIEWS_POWER) IR_REPORT=$(VIEWS_DIR)/ir $(OPENROAD) scripts/ir.tcl 2>&1 | tee $(VIEWS_LOG)_ir.log
-	set -o pipefail; $(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS_DIR)/amvr.gds 2>&1 | tee $(VIEWS_LOG)_gds.log
 	STEP=check VIEWS=$(VIEWS_DIR) tclsh scripts/views.tcl
 
 # ============================================================================
