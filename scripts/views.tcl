@@ -256,7 +256,12 @@ proc views_annotation {} {
             if {$net ne "NULL" && [llength [$net getITerms]]} { lappend loaded $name }
             continue
         }
-        set net [get_nets -quiet -of_objects [get_pins $name]]
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+            lappend loaded $name
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
         if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
             lappend loaded $name
         }
