@@ -161,8 +161,8 @@ technology LEF                 the ``LAYER`` sections of the six layers,
 KLayout ``asap7.lyt``          the connections through those layers
 ============================== ============================================
 
-The routing layers are set by the flow settings (``flow/config.mk``): M2
-to M7 for signals and M4 to M7 for clocks. The kit's own default top
+The flow settings (``flow/config.mk``) set the routing layers, M2 to M7
+for signals and M4 to M7 for clocks. The kit's own default top
 routing layer is already M7, and ``make platform`` stops with an error if
 the kit's ``config.mk`` no longer sets it so.
 
@@ -213,7 +213,7 @@ clk_reg     SS      273.2 ps     run 07, after the clock tree stage, placement
                                  parasitics
 =========== ======= ============ ==============================================
 
-Run 09 changed the routed tree of run 07 only locally: five leaf buffers
+Run 09 changed the routed tree of run 07 only locally. Five leaf buffers
 got a twin among their far registers, and four port registers got one
 delay buffer each. The insertion delays of the final run at SS, TT and FF
 come from its views. Each report ``build/views/timing/MODE_CORNER.rpt``
