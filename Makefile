@@ -91,7 +91,7 @@ resize: place
 	$(call stage,resize,cat $(STAMPS)/place; $(call settings_to,Clock tree),$(RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
 cts: resize
-	$(call stage,cts,cat $(STAMPS)/resize flow/cts_pre.tcl flow/clock_balance.tcl flow/cts_post.tcl constraints/amvr_flow.sdc constraints/amvr_func.sdc; $(call settings_to,Global route),$(RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
+	$(call stage,cts,cat $(STAMPS)/resize flow/cts_pre.tcl flow/clock_balance.tcl flow/cts_post.tcl flow/scan_restitch.tcl constraints/amvr_flow.sdc constraints/amvr_func.sdc; $(call settings_to,Global route),$(RESULTS)/4_cts.odb,$(ORFS) do-4_1_cts do-4_cts)
 
 grt: cts
 	$(call stage,grt,cat $(STAMPS)/cts flow/global_route_pre.tcl flow/supply_keepout.tcl flow/global_route_post.tcl; $(call settings_to,Detailed route),$(RESULTS)/5_1_grt.odb,$(ORFS) do-5_1_grt)
@@ -191,7 +191,9 @@ scan-shift: final
 # ============================================================================
 # CI and sign-off
 # ============================================================================
-# Every step runs that can, and the last line counts them
+# Every step runs that can, and the last line counts them. The sign-off
+# checks read only the sources, so they run beside the flow, and their log
+# is printed when they end.
 ci:
 	@passed=0; failed=0; \
 	step() { \
@@ -199,7 +201,11 @@ ci:
 	  if "$$@"; then passed=$$((passed + 1)); echo "CI step $$name passed in $$(( $$(date +%s) - start )) s"; return 0; \
 	  else failed=$$((failed + 1)); echo "CI step $$name FAILED after $$(( $$(date +%s) - start )) s"; return 1; fi; \
 	}; \
-	step signoff-checks signoff run signoff/amvr.toml --only $(CI_CHECKS); \
+	checks_log=$(abspath $(BUILD))/ci_signoff_checks.log; \
+	mkdir -p $(BUILD); \
+	( step signoff-checks signoff run signoff/amvr.toml --only $(CI_CHECKS) ) > $$checks_log 2>&1 & \
+	checks=$$!; \
+	echo "CI step signoff-checks started beside the flow ($$checks_log)"; \
 	step fourstate $(MAKE) --no-print-directory fourstate; \
 	step rtl-tb env NUM_CORES=$(NUM_CORES) RTL_TB_BUILD=$(abspath $(BUILD))/rtl_tb tb/amvr_rtl_tb.sh; \
 	if step place $(MAKE) --no-print-directory place; then \
@@ -208,6 +214,8 @@ ci:
 	else \
 	  failed=$$((failed + 2)); echo "CI steps early-signoff and check-floorplan not run: no placed design"; \
 	fi; \
+	if wait $$checks; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	cat $$checks_log; \
 	echo "CI: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 

@@ -117,6 +117,12 @@ foreach clock_pin $::amvr_bank_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source $::env(AMVR_ROOT)/flow/scan_restitch.tcl
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------
 # Both repairs are bounded: setup on the worst tenth of the violating
@@ -128,7 +134,12 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 10 -skip_last_gasp -max_iterations 1500 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose
+# A repair that reaches the budget stops with RSZ-0060 but keeps its
+# buffers; the rest is left to the routed repair.
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5 -verbose} message]} {
+    if {![string match *RSZ-0060* $message]} { error $message }
+    puts "cts_post: hold repair reached its buffer budget ($message)"
+}
 # Hold buffers crowd the rows at the bank inputs. Where the legalizer's
 # default search (500 sites by 100 rows) finds no free site it fails the
 # stage (run 07: 5 of 5,806 hold buffers), so those get a wider search.
