@@ -85,7 +85,7 @@ floorplan: synth
 	$(call stage,floorplan,cat $(STAMPS)/synth flow/pins.tcl flow/plan.tcl flow/macros.tcl flow/post_floorplan.tcl flow/scan_flops.tcl flow/check_constraints.tcl flow/pdn.tcl; echo "$(DONT_USE)"; $(call settings_to,Placement),$(RESULTS)/2_floorplan.odb,$(ORFS) do-floorplan)
 
 place: floorplan
-	$(call stage,place,cat $(STAMPS)/floorplan flow/scan_stitch.tcl flow/place_connect.tcl; echo "$(DONT_USE_SYNTH)"; $(call settings_to,Resizing),$(PLACED),$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
+	$(call stage,place,cat $(STAMPS)/floorplan flow/place_pre.tcl flow/scan_stitch.tcl flow/place_connect.tcl; echo "$(DONT_USE_SYNTH)"; $(call settings_to,Resizing),$(PLACED),$(ORFS) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 
 resize: place
 	$(call stage,resize,cat $(STAMPS)/place; $(call settings_to,Clock tree),$(RESULTS)/3_place.odb,$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)

@@ -69,6 +69,7 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_TCL   = $(AMVR_ROOT)/flow/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL  = $(AMVR_ROOT)/flow/place_connect.tcl
 
 export SKIP_REPORT_METRICS = 1
