@@ -192,8 +192,9 @@ scan-shift: final
 # CI and sign-off
 # ============================================================================
 # Every step runs that can, and the last line counts them. The sign-off
-# checks read only the sources, so they run beside the flow, and their log
-# is printed when they end.
+# checks read only the sources, so they run beside the flow, and the early
+# sign-off run beside the floorplan check. The log of a step that runs
+# beside others is printed when it ends.
 ci:
 	@passed=0; failed=0; \
 	step() { \
@@ -209,8 +210,13 @@ ci:
 	step fourstate $(MAKE) --no-print-directory fourstate; \
 	step rtl-tb env NUM_CORES=$(NUM_CORES) RTL_TB_BUILD=$(abspath $(BUILD))/rtl_tb tb/amvr_rtl_tb.sh; \
 	if step place $(MAKE) --no-print-directory place; then \
-	  step early-signoff signoff run signoff/amvr.toml --early $(PLACED); \
+	  early_log=$(abspath $(BUILD))/ci_early_signoff.log; \
+	  ( step early-signoff signoff run signoff/amvr.toml --early $(PLACED) ) > $$early_log 2>&1 & \
+	  early=$$!; \
+	  echo "CI step early-signoff started beside the floorplan check ($$early_log)"; \
 	  step check-floorplan $(MAKE) --no-print-directory check-floorplan; \
+	  if wait $$early; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	  cat $$early_log; \
 	else \
 	  failed=$$((failed + 2)); echo "CI steps early-signoff and check-floorplan not run: no placed design"; \
 	fi; \
