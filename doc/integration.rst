@@ -67,8 +67,8 @@ clocks, resets              west   M4     4     as ``reg_``
 The north interfaces lie from west to east in the order ``pix_``,
 ``ref_``, ``desc_``, each over the banks that it fills. On the west edge
 the scan ports are placed in chain order, chain 0 lowest, and the two
-ports of a chain share its slice, so that the chain runs out from its
-ports and back (section 6). Inside its region the pin placer orders the
+ports of a chain share its slice, level with the band of flops that the
+chain holds (section 6). Inside its region the pin placer orders the
 pins for the shortest wires, so the bits of a bus are not in index order
 and the interfaces of the west group are interleaved. The abstract gives
 the box of every pin.
@@ -304,8 +304,10 @@ Chains      Ports                                     Clock
 =========== ========================================= ============
 
 No chain crosses a clock domain or ends on the first stage of a
-synchronizer. Each chain starts and ends beside its two ports on the
-west edge (section 1.2). The scan flip-flop of the kit (SDFH) has only
+synchronizer. The ``clk_core`` flops are cut by height into one band for
+each chain, level with the chain's ports on the west edge (section 1.2),
+and each chain is ordered inside its band by clock leaf once the tree
+exists. The scan flip-flop of the kit (SDFH) has only
 the inverted output QN. Each flop therefore passes its inverted state to
 the next one, and a chain of odd length delivers its input inverted. In
 run 09, which kept the stitch of run 07, the chains held 31,460 scan
