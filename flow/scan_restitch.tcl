@@ -1,11 +1,13 @@
 # ============================================================================
 # scan_restitch.tcl -- scan chain order by clock leaf after the tree
 # ============================================================================
-# Each chain keeps its flops and its band from the stitch after global
-# placement, but is ordered again once the tree exists, so that a link
-# joins flops on one leaf net wherever it can. On run 10 the placement
-# order left 7,553 hold misses after the tree (worst -216 ps, mostly QN to
-# SI links between leaves), more than the 5% buffer budget could repair.
+# Once the tree exists the chains are cut again from whole leaf nets, in
+# the bands and directions of the stitch after global placement, so that
+# most links join flops on one leaf. On run 10 the placement order left
+# 7,553 hold misses after the tree (worst -216 ps, mostly QN to SI links
+# between leaves), more than the 5% buffer budget could repair. Chains
+# cut from thin bands split every leaf, and ordering inside each chain
+# alone took the links between leaves only from 15,118 to 11,922.
 
 set block [ord::get_db_block]
 
@@ -43,9 +45,11 @@ proc restitch_trace {block chain} {
     }
 
     set flops {}
+    set feeds {}
     while {1} {
         lappend flops $inst
         set net [[$inst findITerm SI] getNet]
+        lappend feeds $net
         while {1} {
             if {[llength [$net getBTerms]]} { set head $net; set inst ""; break }
             set driver [restitch_driver $net]
@@ -59,69 +63,146 @@ proc restitch_trace {block chain} {
         if {$inst eq ""} break
         if {[llength $flops] > 2000} { error "scan_restitch: chain $chain does not reach scan_in" }
     }
-    return [list [lreverse $flops] $head $sink]
+    # Each flop's scan output is the net that fed its successor's SI
+    set flops [lreverse $flops]
+    set feeds [lreverse $feeds]
+    set taps [dict create]
+    foreach inst $flops feed [concat [lrange $feeds 1 end] [list [$sink getNet]]] {
+        dict set taps [$inst getName] $feed
+    }
+    return [list $flops [lindex $feeds 0] $sink $taps]
 }
 
-# One half of a band: leaf groups in the order of their centers, each
-# group's flops in order along the way
-proc restitch_order_half {flops direction} {
-    set groups [dict create]
+# Leaf groups of a set of flops, each as {x y count flops}
+proc restitch_groups {flops} {
+    set members [dict create]
     foreach inst $flops {
-        set x [expr {$direction * [lindex [restitch_center $inst] 0]}]
-        dict lappend groups [[[$inst findITerm CLK] getNet] getName] [list $x $inst]
+        dict lappend members [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set keyed {}
-    dict for {leaf entries} $groups {
-        set sum 0
-        foreach entry $entries { incr sum [lindex $entry 0] }
-        lappend keyed [list [expr {$sum / [llength $entries]}] [lmap entry [lsort -integer -index 0 $entries] { lindex $entry 1 }]]
+    set groups {}
+    dict for {leaf insts} $members {
+        set sum_x 0
+        set sum_y 0
+        foreach inst $insts {
+            lassign [restitch_center $inst] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $insts]
+        lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count $insts]
     }
+    return $groups
+}
+
+# Groups cut by y into parts of about equal flop counts
+proc restitch_cut {groups parts} {
+    set total 0
+    foreach group $groups { incr total [lindex $group 2] }
+    set cuts [lrepeat $parts {}]
+    set seen 0
+    foreach group [lsort -integer -index 1 $groups] {
+        set part [expr {min($parts - 1, int(($seen + [lindex $group 2] / 2.0) * $parts / $total))}]
+        lset cuts $part [concat [lindex $cuts $part] [list $group]]
+        incr seen [lindex $group 2]
+    }
+    return $cuts
+}
+
+# A band out along one half and back along the other, group by group
+proc restitch_order_band {groups start_low} {
+    lassign [restitch_cut $groups 2] lower upper
+    if {!$start_low} { lassign [list $upper $lower] lower upper }
     set order {}
-    foreach entry [lsort -integer -index 0 $keyed] { lappend order {*}[lindex $entry 1] }
+    foreach {half direction} [list $lower 1 $upper -1] {
+        foreach group [lsort -integer -index 0 [lmap group $half { lset group 0 [expr {$direction * [lindex $group 0]}] }]] {
+            set keyed [lmap inst [lindex $group 3] { list [expr {$direction * [lindex [restitch_center $inst] 0]}] $inst }]
+            lappend order {*}[lmap entry [lsort -integer -index 0 $keyed] { lindex $entry 1 }]
+        }
+    }
     return $order
+}
+
+proc restitch_port_y {block name} {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc restitch_cross_links {order} {
+    set count 0
+    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
+        if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr count }
+    }
+    return $count
 }
 
 set chain_count 0
 while {[$block findBTerm "scan_in\[$chain_count\]"] ne "NULL"} { incr chain_count }
+set core_chain_count [expr {$chain_count - 1}]
 
 set links_before 0
-set links_after 0
-set removed 0
+set chains {}
+set taps [dict create]
+set core_flops {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    lassign [restitch_trace $block $chain] flops head sink
+    lassign [restitch_trace $block $chain] flops head sink chain_taps
+    incr links_before [restitch_cross_links $flops]
+    lappend chains [list $head $sink $flops]
+    set taps [dict merge $taps $chain_taps]
+    if {$chain < $core_chain_count} { lappend core_flops {*}$flops }
+}
 
-    # Same halves as the stitch: out along the half that holds the first flop
-    set by_y [lsort -integer -index 0 [lmap inst $flops { list [lindex [restitch_center $inst] 1] $inst }]]
-    set middle [expr {[llength $by_y] / 2}]
-    set lower [lmap entry [lrange $by_y 0 $middle-1] { lindex $entry 1 }]
-    set upper [lmap entry [lrange $by_y $middle end] { lindex $entry 1 }]
-    if {[lsearch -exact $upper [lindex $flops 0]] >= 0} { lassign [list $upper $lower] lower upper }
-    set order [concat [restitch_order_half $lower 1] [restitch_order_half $upper -1]]
-    if {[llength $order] != [llength $flops]} { error "scan_restitch: chain $chain lost flops" }
+# Bands of whole leaf groups, given to the chains in the order of their ports
+set port_order {}
+for {set chain 0} {$chain < $core_chain_count} {incr chain} {
+    set in_y  [restitch_port_y $block "scan_in\[$chain\]"]
+    set out_y [restitch_port_y $block "scan_out\[$chain\]"]
+    lappend port_order [list $chain [expr {($in_y + $out_y) / 2}] [expr {$in_y <= $out_y}]]
+}
+set port_order [lsort -integer -index 1 $port_order]
+set bands [restitch_cut [restitch_groups $core_flops] $core_chain_count]
+set orders [lrepeat $chain_count {}]
+for {set band 0} {$band < $core_chain_count} {incr band} {
+    lassign [lindex $port_order $band] chain - start_low
+    lset orders $chain [restitch_order_band [lindex $bands $band] $start_low]
+}
+set reg_start_low [expr {[restitch_port_y $block "scan_in\[$core_chain_count\]"] <= [restitch_port_y $block "scan_out\[$core_chain_count\]"]}]
+lset orders $core_chain_count [restitch_order_band [restitch_groups [lindex $chains $core_chain_count 2]] $reg_start_low]
+
+set links_after 0
+set longest 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set order [lindex $orders $chain]
+    if {![llength $order] || [llength $order] > 800} {
+        error "scan_restitch: chain $chain would hold [llength $order] flops"
+    }
 
     # A first synchronizer stage at the end moves one place forward
     set last [expr {[llength $order] - 1}]
     if {$last > 0 && [regexp {sync[^.]*\.stage1} [[lindex $order $last] getName]]} {
-        set order [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
+        lset orders $chain [lreplace $order $last-1 $last [lindex $order $last] [lindex $order $last-1]]
     }
+    incr links_after [restitch_cross_links [lindex $orders $chain]]
+    set longest [expr {max($longest, [llength $order])}]
+}
 
-    foreach previous [lrange $flops 0 end-1] inst [lrange $flops 1 end] {
-        if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr links_before }
-    }
-    foreach previous [lrange $order 0 end-1] inst [lrange $order 1 end] {
-        if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr links_after }
-    }
-
-    # Links made again straight from QN to SI
+# Each flop keeps its scan output, buffers included, and feeds its new
+# successor from it. Run straight from QN, the SI pins loaded 13,887
+# critical QN nets whose buffers had split them off.
+foreach entry $chains {
+    lassign $entry head sink flops
     foreach inst $flops { [$inst findITerm SI] disconnect }
-    set net $head
-    foreach inst $order {
-        [$inst findITerm SI] connect $net
-        set net [[$inst findITerm QN] getNet]
-    }
     $sink disconnect
+}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lassign [lindex $chains $chain] head sink
+    set net $head
+    foreach inst [lindex $orders $chain] {
+        [$inst findITerm SI] connect $net
+        set net [dict get $taps [$inst getName]]
+    }
     $sink connect $net
 }
+set removed 0
 
 # Buffers that fed only the old links go
 set found 1
@@ -138,4 +219,4 @@ while {$found} {
         set found 1
     }
 }
-puts "scan_restitch: $chain_count chains ordered by clock leaf; links between leaves $links_before before, $links_after after; $removed scan buffers removed"
+puts "scan_restitch: $chain_count chains of whole clock leaves, at most $longest flops; links between leaves $links_before before, $links_after after; $removed scan buffers removed"
