@@ -80,13 +80,20 @@ idle lane holds its last prediction.
 ----------
 
 Each domain has an active-low reset pin, ``rst_core_n`` and ``rst_reg_n``.
-The pin is sampled by two plain flip-flops of its own clock and then used
-as a synchronous reset, because no ASAP7 scan flip-flop has an
-asynchronous reset and the design is fully scanned. In ``test_mode`` the
-pin drives the reset directly so that capture can control it. Every clock
-gate is forced open while its domain's reset is asserted, so that gated
-registers see the reset edges. The ready and valid outputs of the links
-are masked by the same synchronized reset.
+The pin is sampled by three plain flip-flops of its own clock. The first
+two synchronize it and the third drives the synchronous reset of the
+domain. The links' ready and valid registers take their reset from the
+second, one cycle ahead of the logic, so that ready is low from the first
+edge at which the logic is in reset. A synchronous reset is
+used because no ASAP7 scan flip-flop has an asynchronous reset and the
+design is fully scanned. In ``test_mode`` the pin drives the reset
+directly so that capture can control it. Every clock gate of registers
+that have a reset value is forced open while its domain's reset is
+asserted, so that gated registers see the reset edges. The register
+port's snapshot, capture and read-data registers have no reset value, and
+their gates stay closed in reset, because the capture belongs to the
+other clock domain and may only be sampled under the synchronized
+acknowledge.
 
 2.3 Crossings
 -------------
