@@ -83,10 +83,12 @@ set_global_routing_layer_adjustment M2    0.50
 set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.25
 global_route -start_incremental
-# A net that the repair changes is then timed on its incremental global
-# route instead of without wire (EST-0027 on run 09), while every other net
-# keeps its extraction.
-est::set_parasitics_src detailed_routing
+# A net that the repair changes is timed without wire (EST-0027). Timing
+# it on its incremental global route (est::set_parasitics_src
+# detailed_routing) stopped repair_design on run 10 with RSZ-0074, since
+# the routes read back from the guides reach only some pins of a net. Slew
+# is closed on global-route wires before detailed routing instead
+# (global_route_post.tcl), so this repair starts nearly clean.
 
 # Clock tree
 # Leaf nets with a slow edge at their far registers are split, and port
