@@ -100,9 +100,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# Routing stops before the first stubborn-tiles pass. At this size that
-# pass grew from 25 to over 46 GB on 14 threads and was killed, while the
-# guide passes before it had brought the markers from 88,401 to 71.
+# Eleven passes with the stubborn-tiles pass. With the M3 keep-outs run 10
+# reached no marker in that pass at a peak of 27.8 GB on 14 threads; run 07
+# without them had peaked at 45.2 GB there.
 export DETAILED_ROUTE_END_ITERATION = 11
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export POST_DETAIL_ROUTE_TCL        = $(AMVR_ROOT)/flow/detail_route_post.tcl

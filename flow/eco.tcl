@@ -169,50 +169,27 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 
-# Only the changed nets are routed again. The router computes pin access
-# for every cell anew, and with the other wires in place it can find none
-# for a pin of an unchanged cell (DRT-1231 on run 07's database, at an SE
-# pin whose scan-enable net it had ripped up). That net's wire then goes
-# too and the router starts again. After four such stops every signal wire
-# goes and the router lays all nets along the kept guides, which took 80
-# minutes on run 09. That routing ends a pass before the route stage's,
-# because its stubborn-tiles pass grew from 32 to over 46 GB on run 08.
+# Every signal wire goes, and the router lays all nets again along the
+# kept guides of the global route (80 minutes on run 09). Routing only the
+# changed nets failed twice: on run 07's database it stopped with DRT-1231
+# (no access point) at an SE pin of an unchanged flop, and on run 10's
+# database its first pass over 4,004 changed nets left 5,361,619 markers
+# on every layer (the route stage's first pass: 70,688). The routing runs
+# every pass of the route stage: with the M3 keep-outs the stubborn-tiles
+# pass of run 10's route stage peaked at 27.8 GB, where run 08's had grown
+# past 46 GB.
+set destroyed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+}
+puts "eco: wires of $destroyed signal nets removed; detailed routing along the guides"
+
 source $::env(AMVR_ROOT)/flow/supply_keepout.tcl
 amvr_keepout_add
-
-proc eco_find_inst {block name} {
-    foreach candidate [list $name [string map {\\ ""} $name] [string map {[ \\[ ] \\]} $name]] {
-        set inst [$block findInst $candidate]
-        if {$inst ne "NULL"} { return $inst }
-    }
-    return "NULL"
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-set stops 0
-while {[catch {detailed_route {*}$route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]} {
-    set inst "NULL"
-    if {[regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        set slash [string last / $pin_name]
-        set inst [eco_find_inst $block [string range $pin_name 0 $slash-1]]
-    }
-    if {$inst eq "NULL" || [incr stops] > 4} {
-        puts "eco: detailed routing stopped ($message); every signal wire goes"
-        set destroyed 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
-        }
-        puts "eco: wires of $destroyed signal nets removed; detailed routing along the guides"
-        detailed_route {*}$route_args -droute_end_iter [expr {$::env(DETAILED_ROUTE_END_ITERATION) - 1}]
-        break
-    }
-    set net [[$inst findITerm [string range $pin_name $slash+1 end]] getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    puts "eco: no access point at $pin_name; wire of [$net getName] removed, routing again"
-}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 amvr_keepout_remove
 
 filler_placement $::env(FILL_CELLS)
