@@ -85,17 +85,13 @@ mode = "func"
 # ----------------------------------------------------------------------------
 # Crossings (draft: names follow the planned unit and wrapper names)
 # ----------------------------------------------------------------------------
+# The shift mode holds both reset pins by case analysis, so they cross
+# nothing there.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_core_n", "rst_reg_n"]
 modes  = ["func"]
 reason = "asynchronous reset pins, each sampled by its own amvr_reset_sync"
-
-[[crossing]]
-scheme = "other"
-from   = ["rst_core_n", "rst_reg_n"]
-modes  = ["shift"]
-reason = "test_mode selects the reset pins directly, so that the tester controls reset"
 
 [[crossing]]
 scheme = "synchroniser"
