@@ -31,17 +31,24 @@ proc restitch_center {inst} {
 # flops in chain order, the net that feeds the first one and the sink on
 # the last one's QN net that leads to the port.
 proc restitch_trace {block chain} {
+    # The sink moves back only over buffers that serve the port alone. A
+    # buffer that also drives logic keeps its input, or the logic would
+    # follow the new last flop: on run 10 such a move changed the next
+    # state of three u_hash registers (sign-off equiv).
     set bterm [$block findBTerm "scan_out\[$chain\]"]
     set sink $bterm
     set net [$bterm getNet]
+    set alone 1
     while {1} {
         set driver [restitch_driver $net]
         if {$driver eq ""} { error "scan_restitch: scan_out\[$chain\] has no driving flop" }
         set inst [$driver getInst]
         if {[string match SDFH* [[$inst getMaster] getName]]} break
         if {![restitch_is_buffer $inst]} { error "scan_restitch: scan_out\[$chain\] is driven by [$inst getName]" }
-        set sink [$inst findITerm A]
-        set net [$sink getNet]
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] != 2} { set alone 0 }
+        set input [$inst findITerm A]
+        if {$alone} { set sink $input }
+        set net [$input getNet]
     }
 
     set flops {}
