@@ -97,7 +97,12 @@ source $::env(AMVR_ROOT)/flow/eco_clock.tcl
 puts "eco: [eco_clock_split 60] clock leaf nets split"
 puts "eco: [eco_clock_port_delay {clk_core clk_reg} 40 BUFx4_ASAP7_75t_L 3] clock delay buffers at port registers"
 
+# test_mode is a constant in the functional SDC, so the resizer would leave
+# its port net alone: run 10's sign-off found its 250 um wire at 0.64 ns of
+# slew (limit 0.32). Slew repair sees it free for the moment.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp -max_iterations 4000 -verbose
 # A margin of 15 ps took in 10,250 endpoints, most of them shift paths
 # from QN to SI a few ps above zero, and the 1% buffer budget ran out

@@ -22,7 +22,12 @@ amvr_grt_report "global route"
 # closed here on the routes' own estimate, with a margin for extraction, and
 # the routed repair starts nearly clean (run 09 left 20 pins over at SS).
 global_route -start_incremental
+# test_mode is a constant in the functional SDC, so the resizer would leave
+# its port net alone: run 10's sign-off found its 250 um wire at 0.64 ns of
+# slew (limit 0.32). Slew repair sees it free for the moment.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 15 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -max_iterations 3000 -verbose
 if {[catch {detailed_placement} message]} {
     puts "global_route_post: detailed placement failed ($message); again with a 200 um by 100 um search"
