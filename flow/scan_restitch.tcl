@@ -226,4 +226,9 @@ while {$found} {
         set found 1
     }
 }
+# The scan outputs' own buffers stay from here on
+foreach inst [$block getInsts] {
+    if {[string match scan_out_buffer_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 puts "scan_restitch: $chain_count chains of whole clock leaves, at most $longest flops; links between leaves $links_before before, $links_after after; $removed scan buffers removed"

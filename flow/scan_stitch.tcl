@@ -175,6 +175,11 @@ proc scan_output_net {block inst} {
     return $net
 }
 
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+if {$port_buffer eq "NULL"} { error "scan_stitch: no BUFx4_ASAP7_75t_R" }
+set core       [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
 set chain 0
 foreach flops $ordered {
     if {![llength $flops]} { error "scan_stitch: chain $chain has no flops" }
@@ -214,7 +219,19 @@ foreach flops $ordered {
         if {$input ne "NULL"} { set dead_net [$input getNet] }
         odb::dbInst_destroy $driver
     }
-    $scan_out connect $net
+    # The scan output gets a buffer of its own, so that the port never
+    # shares a net with logic. On run 10 repair had split the last flop's
+    # QN net with the port on a branch that also fed logic, and sign-off
+    # found 41 scan outputs meeting logic without a buffer.
+    set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$chain"]
+    set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+    $buffer setLocation [expr {[$core xMin] + 2 * [$port_buffer getWidth]}] \
+        [expr {[$core yMin] + (([$pin_box yMin] - [$core yMin]) / $row_height) * $row_height}]
+    $buffer setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block "scan_out_port_$chain"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $scan_out connect $port_net
 
     set port_box [[lindex [$scan_in getBPins] 0] getBBox]
     lassign [scan_center [lindex $flops 0]] first_x first_y
