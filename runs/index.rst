@@ -28,6 +28,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 07    77c7aba   GDS          -129.0    -27,550    -20.9  0          27    28,384
 08    baaf442   GDS (ECO)    -96.4     -5,744     +0.8   0          51    --
 09    845b640   GDS (ECO)    -80.2     -4,180     -7.7   0          40    28,433
+10    8648b14   GDS          -13.9     -82        -63.7  0          0     29,148
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -41,15 +42,15 @@ Run 01's area is the synthesized cell area less the banks (38,672 less
 The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``03_timing_rework.rst``, ``04_final_placement.rst``,
 ``05_first_clock_tree.rst``, ``06_first_full_pass.rst``,
-``07_balanced_tree.rst``, ``08_routed_repair.rst`` and
-``09_clock_reset_repair.rst``. Runs 08 and 09 are ``make eco`` on run
+``07_balanced_tree.rst``, ``08_routed_repair.rst``,
+``09_clock_reset_repair.rst`` and ``10_reset_and_scan_order.rst``. Run
+10 is a whole run from an empty build folder, finished without the
+routed repair, and its area is the final check's cell area with taps. Runs 08 and 09 are ``make eco`` on run
 07's routed database; their hold is the worst over both modes. Run 08's
 area is not measured, since the project checks did not run on it, and
 run 09's is the final check's cell area with taps.
-``signoff.csv`` holds the figures that the
-sign-off command wrote with ``--record`` (``make signoff RECORD=1``) on
-run 07, unedited; run 09's sign-off run had not ended when its record
-was written. ``routed.png`` is the GDS of run 09 (M2 to M7, drawn by
+``signoff.csv`` holds the figures that the sign-off command wrote with
+``--record`` on run 10, unedited. ``routed.png`` is the GDS of run 09 (M2 to M7, drawn by
 ``scripts/gds_picture.py``). ``placed.png``
 is the placement of run 04
 and ``placed_run02.png`` that of run 02, both drawn by
@@ -57,6 +58,6 @@ and ``placed_run02.png`` that of run 02, both drawn by
 flip-flops coloured by unit (blue interpolator, red SATD engines, green
 region buffers, purple crossbar, cyan scheduler, brown hash unit), other
 cells grey, banks orange. ``floorplan.png`` is drawn from the final
-database by ``make picture`` (``scripts/dump_cells.tcl`` and
+database of run 10 by ``make picture`` (``scripts/dump_cells.tcl`` and
 ``scripts/picture.py``), with the cells coloured by unit, the banks by
 kind and the signal pins by interface.
