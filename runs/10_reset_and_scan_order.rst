@@ -278,7 +278,38 @@ structure. The project checks on the finished database:
    FOURSTATE PASS: 5 control outputs known over 400 clk_core cycles after reset
    SCAN_SHIFT PASS: 48 chains, 31445 flops, 725-bit pattern intact at 5.0 ns
 
-VIEWS_LINE
+``make views ECO=0`` on the finished database, with the power file of
+this sign-off run, wrote the abstract, netlist, SPEF, GDS, both mode SDCs,
+the Liberty models at SS, TT and FF, the IR report and the ``func`` timing
+reports at all three corners. It was stopped at the landing of this run
+before its three ``shift`` timing sessions (about 7 minutes each). The
+``func`` summaries:
+
+::
+
+   Check     Worst slack            TNS    Failing      (func, SS)
+   setup           -22.8         -313.6         50
+   hold            -62.1        -2162.8        113
+   Check     Worst slack            TNS    Failing      (func, TT)
+   setup           175.8            0.0          0
+   hold            -63.0        -3364.0        217
+   Check     Worst slack            TNS    Failing      (func, FF)
+   setup           265.8            0.0          0
+   hold            -66.9        -5476.6        480
+
+Its setup at SS reads 8.9 ps worse than the sign-off command's, on the
+same worst path. Its IR report disagrees far more, and the cause is not
+traced:
+
+::
+
+   Net    Worst mV  Worst %   Average mV Average %   Worst at
+   VDD       87.74    12.53        35.30     5.04   bank_clock_buffer_16/VDD (302.4270, 141.2100) on M1
+   VSS       85.53    12.22        34.66     4.95   bank_clock_buffer_17/VSS (305.5590, 140.9400) on M1
+   Load: cells 50.9 mW, 20 banks at 3 mW, total 110.9 mW
+
+The sign-off command's ``ir`` check read 2.34% at 167.4 mW on the same
+database.
 
 Against the earlier runs
 ========================
