@@ -121,8 +121,13 @@ final: $(FINAL_FROM)
 # ============================================================================
 VIEWS_DIR := $(abspath $(BUILD))/views
 VIEWS_LOG  = $(FLOW_DIR)/views_$(VARIANT)
+# The views time on an extraction of the final database with the kit's
+# rules (flow/trim_extract.tcl), which gave sign-off's slacks to the ps;
+# the flow's reduced rules (6_final.spef) read run 12's setup 4.3 ps worse
+# and shift-mode hold at FF 7.4 ps worse than sign-off did.
+VIEWS_SPEF = $(RESULTS)/6_final_kit.spef
 VIEWS_RUN  = AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(RESULTS)/6_final.odb \
-	SPEF=$(RESULTS)/6_final.spef VIEWS=$(VIEWS_DIR) $(OPENROAD) scripts/views.tcl
+	SPEF=$(VIEWS_SPEF) VIEWS=$(VIEWS_DIR) $(OPENROAD) scripts/views.tcl
 
 # Workload power of every instance, as the sign-off run's power check
 # wrote it on the final database
@@ -137,6 +142,8 @@ views: views-timing views-ir
 
 views-timing: final
 	rm -rf $(VIEWS_DIR)
+	set -o pipefail; ODB=$(RESULTS)/6_final.odb SPEF=$(VIEWS_SPEF) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(VIEWS_LOG)_extract.log
 	set -o pipefail; STEP=abstract $(VIEWS_RUN) 2>&1 | tee $(VIEWS_LOG)_abstract.log
 	set -o pipefail; $(PYTHON_EXE) scripts/check_gds_layers.py $(VIEWS_DIR)/amvr.gds 2>&1 | tee $(VIEWS_LOG)_gds.log
 	set -o pipefail; for corner in slow typical fast; do \

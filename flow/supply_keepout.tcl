@@ -5,13 +5,16 @@
 # The router checks pin access once for each class of identical placements
 # and puts no cost on the via of an access point, so a V2 on a scan-enable
 # pin beside a landing came 14 nm from it where 18 nm are needed (runs 07
-# to 09). A blockage 12 nm taller than each landing keeps every M3 shape of
-# a signal clear of it. The blockages exist only while the router runs.
+# to 09). A blockage taller than each landing by the M3 spacing (18 nm)
+# and a 2 nm margin keeps every M3 shape of a signal clear of it. Runs 10
+# to 12 grew the landings by 12 nm only: run 11's router then put a V2's M3
+# enclosure 14 nm from a landing, 2 nm inside the blockage, and ended with
+# 3 spacing markers there. The blockages exist only while the router runs.
 
 proc amvr_keepout_add {} {
     set block [ord::get_db_block]
     set m3    [[ord::get_db_tech] findLayer M3]
-    set grow  [expr {round(0.012 * [$block getDbUnitsPerMicron])}]
+    set grow  [expr {round(0.020 * [$block getDbUnitsPerMicron])}]
     set count 0
     set boxes [dict create]
     foreach net_name {VDD VSS} {

@@ -9,7 +9,9 @@
 # read run 11's routed database 2.7 ps worse in setup and 2.8 ps better in
 # hold than the sign-off run did; with the kit's rules this extraction gave
 # the sign-off run's worst slacks to the ps, with the same libraries and
-# constraints. The hand-off SPEF (make final) stays on the reduced rules.
+# constraints. make views-timing runs it on the final database too: the
+# hand-off views and their SPEF come from that extraction, while the
+# finishing stage's own report (6_final.spef) stays on the reduced rules.
 # Environment: ODB (database), SPEF (result), PLATFORM_DIR (the flow's
 # platform, for setRC.tcl), RCX_RULES (the kit's extraction rules).
 
