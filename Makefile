@@ -123,8 +123,8 @@ VIEWS_DIR := $(abspath $(BUILD))/views
 VIEWS_LOG  = $(FLOW_DIR)/views_$(VARIANT)
 # The views time on an extraction of the final database with the kit's
 # rules (flow/trim_extract.tcl), which gave sign-off's slacks to the ps;
-# the flow's reduced rules (6_final.spef) read run 12's setup 4.3 ps worse
-# and shift-mode hold at FF 7.4 ps worse than sign-off did.
+# the flow's reduced rules (6_final.spef) read run 12's setup at SS 4.3 ps
+# worse than sign-off did.
 VIEWS_SPEF = $(RESULTS)/6_final_kit.spef
 VIEWS_RUN  = AMVR_ROOT=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) DATABASE=$(RESULTS)/6_final.odb \
 	SPEF=$(VIEWS_SPEF) VIEWS=$(VIEWS_DIR) $(OPENROAD) scripts/views.tcl

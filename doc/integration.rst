@@ -382,7 +382,8 @@ amvr.lef                     abstract with the outline, the signal pins, the
 amvr.gds                     layout, in which the bank cells are empty because
                              the kit's bank has no layout
 amvr.v                       netlist, without tap, fill and decap cells
-amvr.spef                    extracted parasitics of the final database
+amvr.spef                    parasitics of the final database, extracted
+                             with the kit's rules as sign-off extracts them
 amvr_CORNER.lib              timing model of the ``func`` mode at the
                              ``slow``, ``typical`` or ``fast`` corner
 amvr_MODE.sdc                the SDC of ``func`` or ``shift``, as the sign-off
@@ -405,7 +406,21 @@ summary.rpt                  worst setup and hold slack of each mode and
 The table gives the corners. Each model and report uses the kit's NLDM
 Liberty of the three threshold flavours at its corner. The kit's
 extraction rules hold one corner, so one SPEF serves all three, as in
-sign-off.
+sign-off. The views' SPEF is extracted from the final database with the
+kit's own rules and the cut resistances of the kit's RC set-up script
+(``flow/trim_extract.tcl``, run by ``make views-timing``), so the views
+and the sign-off run time the same parasitics. The sequential libraries
+are read from a run-time copy without the condition (ENA or SE) on the
+clock gates' CLK to GCLK arcs, as the sign-off run reads them: OpenSTA
+reads a gate whose SE is held at 1 as passing no rising edge, so in
+``shift``, where ``scan_en`` and ``test_mode`` are held at 1, the
+registers behind the gates went untimed, and the mean clock arrival of
+the port budgets, taken without them, named another reference pin than
+sign-off's. Up to run 12 the views had neither: on run 12 they read setup
+at SS 4.3 ps worse (the flow's reduced extraction rules) and ``shift``
+hold at FF 7.4 ps worse (the reference pin) than sign-off. With both, a
+test on run 12's final database gave sign-off's figures: ``func`` at SS
++3.7 ps setup and +9.4 ps hold, ``shift`` at FF +4.2 ps hold.
 
 =========== ============ ==================
 Corner      Kit corner   Conditions

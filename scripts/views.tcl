@@ -203,12 +203,38 @@ set corner [views_setting CORNER]
 if {![dict exists $corners $corner]} { error "views: CORNER $corner is none of [dict keys $corners]" }
 set code [dict get $corners $corner]
 
+# The kit's clock gates (ICGx*) give their CLK to GCLK arcs a condition,
+# ENA or SE. OpenSTA reads a gate whose ENA or SE is held at 1 as passing
+# no rising edge, so in the shift mode, where scan_en and test_mode are
+# held at 1, every register behind a gate went untimed and the port
+# budgets' mean clock arrival left them out (run 12's shift views chose
+# another reference pin than sign-off, and read hold at FF 7 ps worse).
+# The sequential libraries are therefore read from a run-time copy, beside
+# the views folder and never handed off, without that condition, as the
+# sign-off run reads them. The copy must drop it at least once: shown to
+# fail on a one-cell text library whose gate arc has another condition,
+# with 'no conditional clock gate arc'.
+proc views_ungated_copy {path} {
+    global views
+    set text [views_read $path]
+    set count [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";\s*$} $text {} text]
+    if {!$count} { error "views: no conditional clock gate arc in $path" }
+    set folder [file join [file dirname $views] views_liberty]
+    file mkdir $folder
+    set copy [file join $folder [file tail $path]]
+    views_write $copy $text
+    puts "views: [file tail $path] read without the condition of $count clock gate arcs"
+    return $copy
+}
+
 set libraries {}
 foreach flavour {LVT RVT SLVT} {
     foreach file [list AO_${flavour}_${code}_nldm_211120.lib.gz INVBUF_${flavour}_${code}_nldm_220122.lib.gz \
                       OA_${flavour}_${code}_nldm_211120.lib.gz SEQ_${flavour}_${code}_nldm_220123.lib \
                       SIMPLE_${flavour}_${code}_nldm_211120.lib.gz] {
-        lappend libraries [views_input $platform/lib/NLDM/asap7sc7p5t_$file]
+        set library [views_input $platform/lib/NLDM/asap7sc7p5t_$file]
+        if {[string match SEQ_* $file]} { set library [views_ungated_copy $library] }
+        lappend libraries $library
     }
 }
 # The bank has a typical view only, used at every corner
