@@ -270,6 +270,7 @@ trim_report "after setup"
 # 3. Hold
 # ----------------------------------------------------------------------------
 set no_slower [dict create]
+set setup_before_hold [trim_worst max]
 for {set round 0} {$round < 30} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $trim_hold_margin]
     if {![llength $ends]} break
@@ -294,9 +295,17 @@ for {set round 0} {$round < 30} {incr round} {
                 if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
             }
         }
-        if {$worst < $trim_setup_margin} {
+        # and the block's worst setup, which the pins' slack does not show
+        # for a cell whose delay reaches other paths through the clock
+        # (run 13's first trim: one hold round took setup to -767.9 ps)
+        set floor [expr {min($trim_setup_margin, $setup_before_hold)}]
+        set global [trim_worst max]
+        if {$worst < $trim_setup_margin || $global < $floor} {
             trim_swap $inst [[ord::get_db] findMaster $old]
             dict set no_slower [$inst getName] 1
+            if {$global < $floor} {
+                puts [format "trim: %s to %s undone, worst setup %.1f ps with it" [$inst getName] [[$inst getMaster] getName] $global]
+            }
             continue
         }
         incr changed
@@ -306,6 +315,12 @@ for {set round 0} {$round < 30} {incr round} {
     if {!$changed} break
 }
 trim_report "after hold"
+# The hold phase may not lose setup below the margin or below where the
+# setup phase left it, and hold may not end worse than it began
+set setup_after [trim_worst max]
+if {$setup_after < min($trim_setup_margin, $setup_before_hold) - 0.05} {
+    error [format "trim: the hold phase took setup from %.1f to %.1f ps" $setup_before_hold $setup_after]
+}
 
 # ----------------------------------------------------------------------------
 # Result
