@@ -111,7 +111,7 @@ eco: route
 	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl flow/eco_clock.tcl flow/supply_keepout.tcl,$(RESULTS)/5_4_eco.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb)
 
 trim: eco
-	$(call stage,trim,cat $(STAMPS)/eco flow/trim_extract.tcl flow/trim.tcl flow/eco_clock.tcl,$(RESULTS)/5_route.odb,set -o pipefail; ODB=$(RESULTS)/5_4_eco.odb SPEF=$(RESULTS)/5_5_trim.spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(LOGS)/5_5_trim_extract.log && $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=5_5_trim)
+	$(call stage,trim,cat $(STAMPS)/eco flow/trim_extract.tcl flow/trim.tcl flow/eco_clock.tcl,$(RESULTS)/5_route.odb,set -o pipefail; ODB=$(RESULTS)/5_4_eco.odb SPEF=$(RESULTS)/5_5_trim.spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(LOGS)/5_5_trim_extract.log && TRIM_PHASE=setup $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=5_5_trim && TRIM_PHASE=hold $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=5_5_trim_hold)
 
 final: $(FINAL_FROM)
 	$(call stage,final,cat $(STAMPS)/$(FINAL_FROM) flow/config.mk,$(RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -24,8 +24,20 @@
 # rules, and with the flow's constraints, whose scan enable is free, so
 # that shift paths are timed too. The typical corner is not loaded.
 
+# Two sessions, TRIM_PHASE setup (steps 1 and 2, on 5_4_eco.odb, written
+# as 5_5_trim_setup.odb) and hold (step 3, on that, written as
+# 5_route.odb). In one session, the timer's incremental state after many
+# swaps went wrong on run 13: one hold round read setup at -767.9 ps,
+# undoing the swap did not bring it back, and a fresh session read the
+# same database at -6.0 ps. The hold session starts from a fresh reading
+# and leaves alone every cell that the setup session swapped, so no swap
+# is reverted across sessions.
+set trim_phase [expr {[info exists ::env(TRIM_PHASE)] ? $::env(TRIM_PHASE) : ""}]
+if {$trim_phase ni {setup hold}} { error "trim: TRIM_PHASE is '$trim_phase', not setup or hold" }
+set trim_swapped_list $::env(RESULTS_DIR)/5_5_trim_setup.swaps
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_1_grt.sdc
+load_design [expr {$trim_phase eq "setup" ? "5_4_eco.odb" : "5_5_trim_setup.odb"}] 5_1_grt.sdc
 source $::env(AMVR_ROOT)/flow/eco_clock.tcl
 
 set block [ord::get_db_block]
@@ -202,8 +214,10 @@ proc trim_port_clocks {tolerance} {
     }
 }
 
-trim_port_clocks $trim_port_tolerance
-trim_report "after the port clocks"
+if {$trim_phase eq "setup"} {
+    trim_port_clocks $trim_port_tolerance
+    trim_report "after the port clocks"
+}
 
 # ----------------------------------------------------------------------------
 # Paths
@@ -230,7 +244,7 @@ proc trim_worst {side} {
 # 2. Setup
 # ----------------------------------------------------------------------------
 set no_faster [dict create]
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$trim_phase eq "setup" && $round < 30} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $trim_setup_margin]
     if {![llength $ends]} break
     # the cells of every path first: a swap makes the paths found stale
@@ -264,14 +278,25 @@ for {set round 0} {$round < 30} {incr round} {
     puts [format "trim: setup round %d, %d endpoints under the margin, %d cells faster, %d undone for hold; setup %.1f ps, hold %.1f ps" \
         $round [llength $ends] [llength $round_swaps] $undone [trim_worst max] [trim_worst min]]
 }
-trim_report "after setup"
+if {$trim_phase eq "setup"} {
+    trim_report "after setup"
+    set channel [open $trim_swapped_list w]
+    puts $channel [join [dict keys $trim_original] \n]
+    close $channel
+}
 
 # ----------------------------------------------------------------------------
 # 3. Hold
 # ----------------------------------------------------------------------------
 set no_slower [dict create]
+if {$trim_phase eq "hold"} {
+    set channel [open $trim_swapped_list]
+    foreach name [split [read $channel] \n] { if {$name ne ""} { dict set no_slower $name 1 } }
+    close $channel
+    puts "trim: [dict size $no_slower] cells swapped by the setup session are left alone"
+}
 set setup_before_hold [trim_worst max]
-for {set round 0} {$round < 30} {incr round} {
+for {set round 0} {$trim_phase eq "hold" && $round < 30} {incr round} {
     set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $trim_hold_margin]
     if {![llength $ends]} break
     set cells [dict create]
@@ -304,7 +329,7 @@ for {set round 0} {$round < 30} {incr round} {
             trim_swap $inst [[ord::get_db] findMaster $old]
             dict set no_slower [$inst getName] 1
             if {$global < $floor} {
-                puts [format "trim: %s to %s undone, worst setup %.1f ps with it" [$inst getName] [[$inst getMaster] getName] $global]
+                puts [format "trim: %s to %s undone, worst setup %.1f ps with it" [$inst getName] [$twin getName] $global]
             }
             continue
         }
@@ -314,9 +339,9 @@ for {set round 0} {$round < 30} {incr round} {
         $round [llength $ends] $changed [trim_worst max] [trim_worst min]]
     if {!$changed} break
 }
-trim_report "after hold"
-# The hold phase may not lose setup below the margin or below where the
-# setup phase left it, and hold may not end worse than it began
+if {$trim_phase eq "hold"} { trim_report "after hold" }
+# The hold session may not lose setup below the margin or below its fresh
+# reading at the start
 set setup_after [trim_worst max]
 if {$setup_after < min($trim_setup_margin, $setup_before_hold) - 0.05} {
     error [format "trim: the hold phase took setup from %.1f to %.1f ps" $setup_before_hold $setup_after]
@@ -341,4 +366,4 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Every instance keeps its place and outline; the database is checked
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/[expr {$trim_phase eq "setup" ? "5_5_trim_setup.odb" : "5_route.odb"}]
