@@ -31,7 +31,10 @@
 # undoing the swap did not bring it back, and a fresh session read the
 # same database at -6.0 ps. The hold session starts from a fresh reading
 # and leaves alone every cell that the setup session swapped, so no swap
-# is reverted across sessions.
+# is reverted across sessions. That alone did not cure it (the hold
+# session met the same -767.9 ps at the same swap), but a full update of
+# the timer did, so every reading after a swap starts from one
+# (trim_full_update below).
 set trim_phase [expr {[info exists ::env(TRIM_PHASE)] ? $::env(TRIM_PHASE) : ""}]
 if {$trim_phase ni {setup hold}} { error "trim: TRIM_PHASE is '$trim_phase', not setup or hold" }
 set trim_swapped_list $::env(RESULTS_DIR)/5_5_trim_setup.swaps
@@ -235,8 +238,16 @@ proc trim_path_cells {path_end} {
     return $cells
 }
 
+# After a run of swaps the timer's incremental update can go wrong: on run
+# 13 one hold swap read the worst setup at -767.9 ps, undoing it did not
+# bring it back, and a full update of the same state read +3.2 ps. Every
+# reading after a swap therefore starts from a full update.
+proc trim_full_update {} {
+    sta::find_timing_cmd 1
+}
+
 proc trim_worst {side} {
-    sta::worst_slack_cmd $side
+    trim_full_update
     return [expr {[sta::worst_slack_cmd $side] * 1e12}]
 }
 
@@ -261,6 +272,7 @@ for {set round 0} {$trim_phase eq "setup" && $round < 30} {incr round} {
         trim_swap $inst $twin
     }
     if {![llength $round_swaps]} break
+    trim_full_update
     # a swap whose cell now lies on a hold miss is undone, and not tried again
     set hold_ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $trim_hold_margin]
     set on_hold [dict create]
@@ -310,6 +322,7 @@ for {set round 0} {$trim_phase eq "hold" && $round < 30} {incr round} {
         if {$twin eq ""} { dict set no_slower [$inst getName] 1; continue }
         set old [[$inst getMaster] getName]
         trim_swap $inst $twin
+        trim_full_update
         # setup through the cell: its outputs, and a flop's own inputs
         set worst 1e9
         foreach iterm [$inst getITerms] {
@@ -327,6 +340,7 @@ for {set round 0} {$trim_phase eq "hold" && $round < 30} {incr round} {
         set global [trim_worst max]
         if {$worst < $trim_setup_margin || $global < $floor} {
             trim_swap $inst [[ord::get_db] findMaster $old]
+            trim_full_update
             dict set no_slower [$inst getName] 1
             if {$global < $floor} {
                 puts [format "trim: %s to %s undone, worst setup %.1f ps with it" [$inst getName] [$twin getName] $global]
