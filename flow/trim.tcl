@@ -315,42 +315,52 @@ for {set round 0} {$trim_phase eq "hold" && $round < 30} {incr round} {
     foreach path_end $ends {
         foreach inst [trim_path_cells $path_end] { dict set cells [$inst getName] $inst }
     }
-    set changed 0
+    # every cell of the round one step slower, then one full update; a
+    # swapped cell that lies on a setup path under the margin is undone and
+    # not tried again. A reading after each single swap took a full update
+    # each (about half a minute at this size), too slow for the stage.
+    set round_swaps {}
     foreach inst [dict values $cells] {
         if {[dict exists $no_slower [$inst getName]]} continue
         set twin [trim_twin [$inst getMaster] -1]
         if {$twin eq ""} { dict set no_slower [$inst getName] 1; continue }
-        set old [[$inst getMaster] getName]
+        lappend round_swaps [list $inst [[$inst getMaster] getName]]
         trim_swap $inst $twin
-        trim_full_update
-        # setup through the cell: its outputs, and a flop's own inputs
-        set worst 1e9
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
-                set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-                if {$pin in {"" NULL}} continue
-                set slack [get_property $pin slack_max]
-                if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
-            }
-        }
-        # and the block's worst setup, which the pins' slack does not show
-        # for a cell whose delay reaches other paths through the clock
-        # (run 13's first trim: one hold round took setup to -767.9 ps)
-        set floor [expr {min($trim_setup_margin, $setup_before_hold)}]
-        set global [trim_worst max]
-        if {$worst < $trim_setup_margin || $global < $floor} {
-            trim_swap $inst [[ord::get_db] findMaster $old]
-            trim_full_update
-            dict set no_slower [$inst getName] 1
-            if {$global < $floor} {
-                puts [format "trim: %s to %s undone, worst setup %.1f ps with it" [$inst getName] [$twin getName] $global]
-            }
-            continue
-        }
-        incr changed
     }
-    puts [format "trim: hold round %d, %d endpoints under the margin, %d cells slower; setup %.1f ps, hold %.1f ps" \
-        $round [llength $ends] $changed [trim_worst max] [trim_worst min]]
+    if {![llength $round_swaps]} break
+    trim_full_update
+    set setup_ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $trim_setup_margin]
+    set on_setup [dict create]
+    foreach path_end $setup_ends {
+        foreach inst [trim_path_cells $path_end] { dict set on_setup [$inst getName] 1 }
+    }
+    set changed 0
+    set undone 0
+    foreach swap $round_swaps {
+        lassign $swap inst old
+        dict set no_slower [$inst getName] 1
+        if {[dict exists $on_setup [$inst getName]]} {
+            trim_swap $inst [[ord::get_db] findMaster $old]
+            incr undone
+        } else {
+            incr changed
+        }
+    }
+    # the block's worst setup, which the paths found may not show for a
+    # cell whose delay reaches other paths through the clock: if the round
+    # still takes it under the floor, the whole round is undone
+    set floor [expr {min($trim_setup_margin, $setup_before_hold)}]
+    set global [trim_worst max]
+    if {$global < $floor} {
+        puts [format "trim: hold round %d took the worst setup to %.1f ps; its %d swaps are undone" $round $global $changed]
+        foreach swap $round_swaps {
+            lassign $swap inst old
+            if {[[$inst getMaster] getName] ne $old} { trim_swap $inst [[ord::get_db] findMaster $old] }
+        }
+        set changed 0
+    }
+    puts [format "trim: hold round %d, %d endpoints under the margin, %d cells slower, %d undone for setup; setup %.1f ps, hold %.1f ps" \
+        $round [llength $ends] $changed $undone [trim_worst max] [trim_worst min]]
     if {!$changed} break
 }
 if {$trim_phase eq "hold"} { trim_report "after hold" }
