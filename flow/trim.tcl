@@ -27,11 +27,10 @@
 # Two sessions, TRIM_PHASE setup (steps 1 and 2, on 5_4_eco.odb, written
 # as 5_5_trim_setup.odb) and hold (step 3, on that, written as
 # 5_route.odb). In one session, the timer's incremental state after many
-# swaps went wrong on run 13: one hold round read setup at -767.9 ps,
-# undoing the swap did not bring it back, and a fresh session read the
-# same database at -6.0 ps. The hold session starts from a fresh reading
-# and leaves alone every cell that the setup session swapped, so no swap
-# is reverted across sessions. That alone did not cure it (the hold
+# swaps went wrong on run 13: one hold round read setup at -767.9 ps, and
+# undoing the swap did not bring it back. The hold session starts from a
+# fresh reading and leaves alone every cell that the setup session
+# swapped, so no swap is reverted across sessions. That alone did not cure it (the hold
 # session met the same -767.9 ps at the same swap), but a full update of
 # the timer did, so every reading after a swap starts from one
 # (trim_full_update below).
@@ -363,6 +362,69 @@ for {set round 0} {$trim_phase eq "hold" && $round < 30} {incr round} {
         $round [llength $ends] $changed $undone [trim_worst max] [trim_worst min]]
     if {!$changed} break
 }
+# ----------------------------------------------------------------------------
+# 4. Slew
+# ----------------------------------------------------------------------------
+# The routed repair times the nets that it changes without wire, and run
+# 13's left 18 pins over the 320 ps limit at the fast corner (0.3288 ns at
+# worst, on the 88 loads of one buffer). In the hold session, the driver
+# of each net with a pin over the limit moves one threshold voltage
+# faster; a driver that then lies on a hold path under the margin is
+# swapped back.
+proc trim_slew_pins {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)\s*$} $text] {
+        lappend pins $name
+    }
+    return [lsort -unique $pins]
+}
+
+set no_stronger [dict create]
+for {set round 0} {$trim_phase eq "hold" && $round < 5} {incr round} {
+    set pins [trim_slew_pins]
+    if {![llength $pins]} break
+    set drivers [dict create]
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set inst [sta::sta_to_db_inst [$driver instance]]
+            dict set drivers [$inst getName] $inst
+        }
+    }
+    set round_swaps {}
+    foreach inst [dict values $drivers] {
+        if {[dict exists $no_stronger [$inst getName]]} continue
+        dict set no_stronger [$inst getName] 1
+        set twin [trim_twin [$inst getMaster] 1]
+        if {$twin eq ""} continue
+        lappend round_swaps [list $inst [[$inst getMaster] getName]]
+        trim_swap $inst $twin
+    }
+    if {![llength $round_swaps]} break
+    trim_full_update
+    set hold_ends [find_timing_paths -path_delay min -group_path_count 2000 -endpoint_path_count 1 -slack_max $trim_hold_margin]
+    set on_hold [dict create]
+    foreach path_end $hold_ends {
+        foreach inst [trim_path_cells $path_end] { dict set on_hold [$inst getName] 1 }
+    }
+    set undone 0
+    foreach swap $round_swaps {
+        lassign $swap inst old
+        if {![dict exists $on_hold [$inst getName]]} continue
+        trim_swap $inst [[ord::get_db] findMaster $old]
+        incr undone
+    }
+    if {$undone} { trim_full_update }
+    puts [format "trim: slew round %d, %d pins over the limit, %d drivers faster, %d undone for hold; %d pins over after it" \
+        $round [llength $pins] [expr {[llength $round_swaps] - $undone}] $undone [sta::max_slew_violation_count]]
+}
+
 if {$trim_phase eq "hold"} { trim_report "after hold" }
 # The hold session may not lose setup below the margin or below its fresh
 # reading at the start
