@@ -31,6 +31,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 10    8648b14   GDS          -13.9     -82        -63.7  0          0     29,148
 11    667977f   GDS (ECO)    -7.0      -22        -0.9   0          3     28,426
 12    5bba818   GDS (trim)   +3.7      0          +4.2   0          3     28,426
+13    3994cdd   GDS (trim)   +3.2      0          -0.3   0          0     28,418
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -46,7 +47,13 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``05_first_clock_tree.rst``, ``06_first_full_pass.rst``,
 ``07_balanced_tree.rst``, ``08_routed_repair.rst``,
 ``09_clock_reset_repair.rst``, ``10_reset_and_scan_order.rst``,
-``11_release_run.rst`` and ``12_trim_run.rst``. Run 12 is run 11's
+``11_release_run.rst``, ``12_trim_run.rst`` and ``13_keepout_run.rst``.
+Run 13 is a whole run from an empty build folder with the M3 keep-outs
+grown to 20 nm; its trim was fixed and restarted three times in the same
+folder, and its area and DRC columns are read as run 11's are. Its
+sign-off figures are in ``13_signoff.csv``, written by the sign-off
+command with ``--record`` on run 13 and kept under that name, unedited,
+since ``signoff.csv`` stays release 1.1's. Run 12 is run 11's
 stages with the threshold-voltage trim after the routed repair, and the
 run of release 1.1; its area and DRC columns are read as run 11's are. Run 11 is the release run of release 1.0: one ``make signoff
 RECORD=1`` from a clean checkout with the routed repair; its area is the

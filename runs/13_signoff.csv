@@ -1,0 +1,17 @@
+name,figure,value
+amvr,bench_block_cycles,51.05
+amvr,bench_cycles,26399
+amvr,bench_stream_block_cycles,59.25
+amvr,cell_area_um2,28418.3
+amvr,core_area_um2,77949
+amvr,die_area_um2,81002.7
+amvr,excepted_endpoints,1276
+amvr,exceptions,16
+amvr,hold_slack_ns,-0.000275
+amvr,max_delays_ns,4.0731
+amvr,period_ns,1
+amvr,power_mw,167.162
+amvr,setup_slack_ns,0.004075
+amvr,synth_cells,172893
+amvr,timed_endpoints,129320
+amvr,wire_length_um,1.35193e+06

@@ -36,6 +36,17 @@ the same build after the record) the open item fails: SIGNOFF FAIL, 28
 groups passed, `routing` failed, and the figures agree with the record. The table gives each target of the specification
 against what was measured, with the run and commit that measured it.
 
+Run 13 (`runs/13_keepout_run.rst`), a whole run after release 1.1 with
+the M3 keep-outs at the supply via landings grown from 12 to 20 nm, did
+not improve on it, so the table and `runs/signoff.csv` stay those of
+run 12. Its sign-off run passed `routing` (no router marker) but ended in
+SIGNOFF FAIL (24 groups passed, `clocks` and `electrical` failed,
+`slack` open): hold -0.275 ps at FF on one scan link and
+18 pins over the slew limit at FF (0.3288 ns against 0.32 ns, all on the
+loads of one buffer) are open, and so is a clock-pin slew of 76.0 ps at TT (60 ps allowed) at 12 of `u_ref_link`'s port registers; setup is +4.1 ps at SS. `signoff/pending`
+lists run 13's open items, since a clean checkout now rebuilds run 13's
+database up to the trim, whose slew step was added after that run.
+
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
 | Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack +3.7 ps at SS with extracted parasitics (sign-off), met at TT, FF and in `shift`; run 11, before the trim: -7.0 ps on 9 endpoints | run 12, 5bba818 | met |
@@ -69,8 +80,8 @@ review or a failing test, given in its commit message.
 | `make resize`, `cts`, `grt`, `route` | repair, clock tree, global and detailed routing |
 | `make final` | fill, final database, netlist, SPEF and GDS, from `make trim` (`ECO=0`: from detailed routing) |
 | `make eco` | clock leaf and port-register fixes, slew, setup and hold repair on the routed database, then detailed routing of all nets again along the kept global-route guides (`flow/eco.tcl`, `flow/eco_clock.tcl`) |
-| `make trim` | threshold-voltage trim of the repaired database: a faster clock branch for port registers clocked late, then setup and hold, each by swapping cells for their twins of another threshold voltage, which keep every pin, place and wire (`flow/trim.tcl`, timed on the extraction of `flow/trim_extract.tcl` with the kit's rules) |
-| `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC of each mode, SPEF, GDS, timing reports of both modes at SS, TT and FF, and the static drop with a drop map (needs the power file of a whole sign-off run) |
+| `make trim` | threshold-voltage trim of the repaired database: a faster clock branch for port registers clocked late, then setup and hold, each by swapping cells for their twins of another threshold voltage, which keep every pin, place and wire (`flow/trim.tcl`, one session for setup and one for hold, each reading after a full update of the timer, timed on the extraction of `flow/trim_extract.tcl` with the kit's rules) |
+| `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC of each mode, SPEF (extracted with the kit's rules, as sign-off extracts), GDS, timing reports of both modes at SS, TT and FF, and the static drop with a drop map (needs the power file of a whole sign-off run) |
 | `make picture` | the floorplan picture of the final database (`build/floorplan.png`) |
 | `make signoff` | everything above from a clean checkout, `signoff run signoff/amvr.toml -j 6` with the project checks and the timing views beside it (`RECORD=1` renews `runs/signoff.csv`) |
 | `make ir` | static drop at placement (`analyze_power_grid`) |
