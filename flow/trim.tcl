@@ -17,7 +17,10 @@
 #     and left alone.
 #  3. Hold: cells on paths that miss the hold margin, the launching flop
 #     among them, move one threshold voltage slower, unless a setup path
-#     through the cell then falls under the setup margin.
+#     through the cell then falls under the setup margin; an endpoint left
+#     under the margin then tries its capturing flop one step slower.
+#  4. Slew: the driver of a net with a pin over the slew limit one step
+#     faster.
 #
 # Timing is read at both corners of the flow (slow and fast) on the
 # extraction that flow/trim_extract.tcl writes beforehand with the kit's
@@ -25,14 +28,15 @@
 # that shift paths are timed too. The typical corner is not loaded.
 
 # Two sessions, TRIM_PHASE setup (steps 1 and 2, on 5_4_eco.odb, written
-# as 5_5_trim_setup.odb) and hold (step 3, on that, written as
-# 5_route.odb). In one session, the timer's incremental state after many
-# swaps went wrong on run 13: one hold round read setup at -767.9 ps, and
-# undoing the swap did not bring it back. The hold session starts from a
-# fresh reading and leaves alone every cell that the setup session
-# swapped, so no swap is reverted across sessions. That alone did not cure it (the hold
-# session met the same -767.9 ps at the same swap), but a full update of
-# the timer did, so every reading after a swap starts from one
+# as 5_5_trim_setup.odb) and hold (steps 3 and 4, on that, written as
+# 5_5_trim.odb, which the patch stage, flow/patch.tcl, takes on). In one
+# session, the timer's incremental state after many swaps went wrong on
+# run 13: one hold round read setup at -767.9 ps, and undoing the swap did
+# not bring it back. The hold session starts from a fresh reading and
+# leaves alone every cell that the setup session swapped, so no swap is
+# reverted across sessions. That alone did not cure it (the hold session
+# met the same -767.9 ps at the same swap), but a full update of the
+# timer did, so every reading after a swap starts from one
 # (trim_full_update below).
 set trim_phase [expr {[info exists ::env(TRIM_PHASE)] ? $::env(TRIM_PHASE) : ""}]
 if {$trim_phase ni {setup hold}} { error "trim: TRIM_PHASE is '$trim_phase', not setup or hold" }
@@ -300,9 +304,10 @@ if {$trim_phase eq "setup"} {
 # 3. Hold
 # ----------------------------------------------------------------------------
 set no_slower [dict create]
+set no_slower_capture [dict create]
 if {$trim_phase eq "hold"} {
     set channel [open $trim_swapped_list]
-    foreach name [split [read $channel] \n] { if {$name ne ""} { dict set no_slower $name 1 } }
+    foreach name [split [read $channel] \n] { if {$name ne ""} { dict set no_slower $name 1; dict set no_slower_capture $name 1 } }
     close $channel
     puts "trim: [dict size $no_slower] cells swapped by the setup session are left alone"
 }
@@ -362,6 +367,52 @@ for {set round 0} {$trim_phase eq "hold" && $round < 30} {incr round} {
         $round [llength $ends] $changed $undone [trim_worst max] [trim_worst min]]
     if {!$changed} break
 }
+# ----------------------------------------------------------------------------
+# 3b. Capturing flops
+# ----------------------------------------------------------------------------
+# An endpoint still under the hold margin whose data part has no slower
+# cell left (run 13: a scan link from an RVT flop's QN straight to the SI
+# of an LVT flop, at -0.3 ps in sign-off) gets its capturing flop one
+# threshold voltage slower, which gives the SI pin a smaller hold time: on
+# run 13's final database, read as sign-off reads it at FF, that endpoint
+# went from -0.28 to +2.93 ps with the flop in RVT (and to -2.85 ps in
+# SLVT). The swap stays only where the endpoint's slack rises, the worst
+# hold does not fall and the worst setup stays above the floor; each is
+# read after a full update.
+set capture_floor [expr {min($trim_setup_margin, $setup_before_hold)}]
+set capture_tried [dict create]
+for {set round 0} {$trim_phase eq "hold" && $round < 20} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 20 -endpoint_path_count 1 -slack_max $trim_hold_margin]
+    set candidate ""
+    foreach path_end $ends {
+        set pin [get_property $path_end endpoint]
+        if {[$pin is_top_level_port]} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[dict exists $capture_tried [$inst getName]] || [dict exists $no_slower_capture [$inst getName]]} continue
+        dict set capture_tried [$inst getName] 1
+        set twin [trim_twin [$inst getMaster] -1]
+        if {$twin eq ""} continue
+        set candidate [list $inst $pin [get_property $path_end slack] $twin]
+        break
+    }
+    if {$candidate eq ""} break
+    lassign $candidate inst pin slack_before twin
+    set hold_before [trim_worst min]
+    set old [[$inst getMaster] getName]
+    trim_swap $inst $twin
+    set hold_after [trim_worst min]
+    set setup_after [trim_worst max]
+    set slack_after [get_property [lindex [find_timing_paths -path_delay min -to $pin] 0] slack]
+    set keep [expr {$slack_after > $slack_before && $hold_after >= $hold_before - 0.05 && $setup_after >= $capture_floor}]
+    if {!$keep} {
+        trim_swap $inst [[ord::get_db] findMaster $old]
+        trim_full_update
+    }
+    puts [format "trim: capturing flop %s %s to %s: endpoint %.2f to %.2f ps, worst hold %.1f to %.1f ps, setup %.1f ps; %s" \
+        [$inst getName] $old [$twin getName] $slack_before $slack_after $hold_before $hold_after $setup_after \
+        [expr {$keep ? "kept" : "undone"}]]
+}
+
 # ----------------------------------------------------------------------------
 # 4. Slew
 # ----------------------------------------------------------------------------
@@ -452,4 +503,4 @@ report_check_types -max_slew -max_capacitance -violators
 
 # Every instance keeps its place and outline; the database is checked
 check_placement -verbose
-orfs_write_db $::env(RESULTS_DIR)/[expr {$trim_phase eq "setup" ? "5_5_trim_setup.odb" : "5_route.odb"}]
+orfs_write_db $::env(RESULTS_DIR)/[expr {$trim_phase eq "setup" ? "5_5_trim_setup.odb" : "5_5_trim.odb"}]
