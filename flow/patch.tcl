@@ -15,9 +15,9 @@
 #  - a clock leaf of 12 port registers whose route gave 24 ps of wire
 #    delay and 76.0 ps of clock-pin slew at TT (limit 60 ps; 81.6 ps at
 #    SS), behind a BUFx8.
-# Each such net gets a twin of its driver, on the driver's input net,
-# placed among the far loads, which take it over (eco_clock_split in
-# flow/eco_clock.tcl for clock leaves, patch_split below for data nets).
+# Such a net has its loads cut into groups, and each group but the one
+# nearest the driver gets a twin of the driver, on the driver's input
+# net, placed at the group's centre (patch_split_net below).
 # Only the nets whose pins changed are routed again; the rest keep their
 # wires.
 
@@ -71,64 +71,149 @@ proc patch_slew_pins {limit} {
     return [lsort -unique $pins]
 }
 
-# A data net with a pin over the limit, driven by a buffer or an inverter,
-# gets a twin of its driver on the driver's input net, placed at the
-# centre of the loads farther than half the farthest one, which move to
-# the twin. Returns the number of nets split; a net with another kind of
-# driver is listed and left.
-proc patch_split {limit} {
+# A net's loads are cut into groups along the longer side of their box.
+# The group nearest the driver stays with it; every other group gets a
+# twin of the driver, on the driver's input net, placed at the group's
+# centre. Returns a line that says what was done, or "" if the net was
+# left as it is.
+proc patch_split_net {net driver group_size} {
     set block [ord::get_db_block]
-    set split [dict create]
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} { return "" }
+    lassign [$driver getLocation] driver_x driver_y
+    set sinks {}
+    foreach sink [$net getITerms] {
+        if {[$sink getIoType] ne "INPUT"} continue
+        lassign [[$sink getInst] getLocation] x y
+        lappend sinks [list $sink $x $y]
+    }
+    if {[llength $sinks] < 2} { return "" }
+    set xs [lmap entry $sinks { lindex $entry 1 }]
+    set ys [lmap entry $sinks { lindex $entry 2 }]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set groups [expr {max(2, int(ceil([llength $sinks] / double($group_size))))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set chunks {}
+    for {set i 0} {$i < [llength $sorted]} {incr i $size} {
+        lappend chunks [lrange $sorted $i [expr {$i + $size - 1}]]
+    }
+    if {[llength $chunks] < 2} { return "" }
+    set centres {}
+    set nearest 0
+    set nearest_distance ""
+    foreach chunk $chunks {
+        set sum_x 0
+        set sum_y 0
+        foreach entry $chunk { incr sum_x [lindex $entry 1]; incr sum_y [lindex $entry 2] }
+        set cx [expr {$sum_x / [llength $chunk]}]
+        set cy [expr {$sum_y / [llength $chunk]}]
+        set distance [expr {abs($cx - $driver_x) + abs($cy - $driver_y)}]
+        if {$nearest_distance eq "" || $distance < $nearest_distance} {
+            set nearest [llength $centres]
+            set nearest_distance $distance
+        }
+        lappend centres [list $cx $cy]
+    }
+    set moved 0
+    set twins {}
+    for {set i 0} {$i < [llength $chunks]} {incr i} {
+        if {$i == $nearest} continue
+        lassign [lindex $centres $i] cx cy
+        set twin_name patch_split_[incr ::patch_twins]
+        set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
+        set twin_net [odb::dbNet_create $block ${twin_name}_net]
+        $twin_net setSigType [$net getSigType]
+        $twin setLocation $cx $cy
+        $twin setPlacementStatus PLACED
+        [$twin findITerm A] connect $input
+        [$twin findITerm Y] connect $twin_net
+        foreach entry [lindex $chunks $i] {
+            set sink [lindex $entry 0]
+            $sink disconnect
+            $sink connect $twin_net
+            incr moved
+        }
+        lappend twins "$twin_name ([llength [lindex $chunks $i]])"
+    }
+    return [format "%d loads: %d stay with %s (%s), %d moved to %s" [llength $sinks] \
+        [expr {[llength $sinks] - $moved}] [$driver getName] [[$driver getMaster] getName] $moved [join $twins ", "]]
+}
+set ::patch_twins 0
+
+# Data nets with a pin over the limit, driven by a buffer or an inverter,
+# in groups of about 30 loads. The nets are taken from one reading before
+# any edit, so that a twin's net is not split again on a stale reading (a
+# first version, run on run 13's database, split one net three times
+# over). A net with another kind of driver is listed and left.
+proc patch_split_data {limit} {
+    set block [ord::get_db_block]
+    set nets [dict create]
     foreach name [patch_slew_pins $limit] {
         set pin [get_pins -quiet $name]
         if {![llength $pin]} continue
         set sta_net [get_nets -quiet -of_objects $pin]
         if {![llength $sta_net]} continue
         set net [$block findNet [get_full_name $sta_net]]
-        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $split [$net getName]]} continue
-        dict set split [$net getName] 0
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] [list $net $name]
+    }
+    set count 0
+    dict for {net_name entry} $nets {
+        lassign $entry net name
         set driver [eco_clock_driver $net]
         if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
-            puts "patch: net [$net getName], pin $name over $limit ps, has no buffer or inverter driver; left as it is"
+            puts "patch: net $net_name, pin $name over $limit ps, has no buffer or inverter driver; left as it is"
             continue
         }
-        set input [[$driver findITerm A] getNet]
-        if {$input eq "NULL"} continue
-        lassign [$driver getLocation] driver_x driver_y
-        set sinks {}
-        set far_limit 0
-        foreach sink [$net getITerms] {
-            if {[$sink getIoType] ne "INPUT"} continue
-            lassign [[$sink getInst] getLocation] x y
-            set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-            lappend sinks [list $distance $sink $x $y]
-            set far_limit [expr {max($far_limit, $distance)}]
-        }
-        set far [lmap entry $sinks { if {[lindex $entry 0] > $far_limit / 2} { set entry } else continue }]
-        if {![llength $far] || [llength $far] == [llength $sinks]} {
-            puts "patch: net [$net getName] has no far loads to move; left as it is"
+        set done [patch_split_net $net $driver 30]
+        if {$done eq ""} {
+            puts "patch: net $net_name, pin $name over $limit ps, cannot be split; left as it is"
             continue
         }
-        set sum_x 0
-        set sum_y 0
-        foreach entry $far { incr sum_x [lindex $entry 2]; incr sum_y [lindex $entry 3] }
-        set twin_name patch_split_[dict size $split]
-        set twin [odb::dbInst_create $block [$driver getMaster] $twin_name]
-        set twin_net [odb::dbNet_create $block ${twin_name}_net]
-        $twin setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-        $twin setPlacementStatus PLACED
-        [$twin findITerm A] connect $input
-        [$twin findITerm Y] connect $twin_net
-        foreach entry $far {
-            set sink [lindex $entry 1]
-            $sink disconnect
-            $sink connect $twin_net
-        }
-        dict set split [$net getName] [llength $far]
-        puts [format "patch: net %s, pin %s over %.0f ps, %d of %d loads moved to %s (%s)" \
-            [$net getName] $name $limit [llength $far] [llength $sinks] $twin_name [[$driver getMaster] getName]]
+        incr count
+        puts "patch: net $net_name, pin $name over $limit ps, $done"
     }
-    return [llength [lmap {name moved} $split { if {$moved} { set name } else continue }]]
+    return $count
+}
+
+# Clock leaves with a register clock pin over the limit at the slow
+# corner, driven by a buffer, in groups of about 8 registers. The routed
+# repair's own leaf split (eco_clock_split) moves the registers farther
+# than half the farthest one; on run 13's leaf of 12 port registers the
+# buffer stood apart from all of them, every register was "far", and it
+# split nothing.
+proc patch_split_clock {limit} {
+    set block [ord::get_db_block]
+    set nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $limit} continue
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} continue
+        set net [[$inst findITerm [get_property $pin lib_pin_name]] getNet]
+        if {$net eq "NULL" || [dict exists $nets [$net getName]]} continue
+        dict set nets [$net getName] [list $net [get_full_name $pin] $slew]
+    }
+    set count 0
+    dict for {net_name entry} $nets {
+        lassign $entry net name slew
+        set driver [eco_clock_driver $net]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            puts [format "patch: clock net %s, %.1f ps at %s, has no buffer driver; left as it is" $net_name $slew $name]
+            continue
+        }
+        set done [patch_split_net $net $driver 8]
+        if {$done eq ""} {
+            puts [format "patch: clock net %s, %.1f ps at %s, cannot be split; left as it is" $net_name $slew $name]
+            continue
+        }
+        incr count
+        puts [format "patch: clock net %s, %.1f ps at %s, %s" $net_name $slew $name $done]
+    }
+    return $count
 }
 
 # ----------------------------------------------------------------------------
@@ -153,8 +238,8 @@ set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.25
 global_route -start_incremental
 
-set clock_splits [eco_clock_split $patch_clock_limit]
-set data_splits  [patch_split $patch_slew_limit]
+set clock_splits [patch_split_clock $patch_clock_limit]
+set data_splits  [patch_split_data $patch_slew_limit]
 puts "patch: $clock_splits clock leaf nets and $data_splits data nets split"
 
 # Cells that were there keep their places; the twins are legalized
