@@ -101,22 +101,22 @@ route: grt
 
 # Slew, setup and hold repair on the routed database (flow/eco.tcl); it
 # rewrites 5_route.odb from the route stage's 5_3_fillcell.odb and keeps a
-# copy as 5_4_eco.odb. The threshold-voltage trim (flow/trim.tcl) writes
-# 5_5_trim.odb from that copy; the patch (flow/patch.tcl) splits the nets
-# whose routed wire still breaks a slew limit, routes them again and
-# rewrites 5_route.odb, and the finishing stage starts from its result.
+# copy as 5_4_eco.odb. The patch (flow/patch.tcl) splits the nets whose
+# routed wire still breaks a slew limit, routes them again and writes
+# 5_4_patch.odb; the threshold-voltage trim (flow/trim.tcl) rewrites
+# 5_route.odb from that, and the finishing stage starts from its result.
 # ECO=0 finishes the routed database as it is (run 07).
 ECO ?= 1
-FINAL_FROM := $(if $(filter 1,$(ECO)),patch,route)
+FINAL_FROM := $(if $(filter 1,$(ECO)),trim,route)
 
 eco: route
 	$(call stage,eco,cat $(STAMPS)/route flow/eco.tcl flow/eco_clock.tcl flow/supply_keepout.tcl,$(RESULTS)/5_4_eco.odb,$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco.odb)
 
-trim: eco
-	$(call stage,trim,cat $(STAMPS)/eco flow/trim_extract.tcl flow/trim.tcl flow/eco_clock.tcl,$(RESULTS)/5_5_trim.odb,set -o pipefail; ODB=$(RESULTS)/5_4_eco.odb SPEF=$(RESULTS)/5_5_trim.spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(LOGS)/5_5_trim_extract.log && TRIM_PHASE=setup $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=5_5_trim && TRIM_PHASE=hold $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=5_5_trim_hold)
+patch: eco
+	$(call stage,patch,cat $(STAMPS)/eco flow/trim_extract.tcl flow/patch.tcl flow/eco_clock.tcl flow/supply_keepout.tcl,$(RESULTS)/5_4_patch.odb,set -o pipefail; ODB=$(RESULTS)/5_4_eco.odb SPEF=$(RESULTS)/5_4_patch.spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(LOGS)/5_4_patch_extract.log && $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/patch.tcl RUN_LOG_NAME_STEM=5_4_patch)
 
-patch: trim
-	$(call stage,patch,cat $(STAMPS)/trim flow/trim_extract.tcl flow/patch.tcl flow/eco_clock.tcl flow/supply_keepout.tcl,$(RESULTS)/5_route.odb,set -o pipefail; ODB=$(RESULTS)/5_5_trim.odb SPEF=$(RESULTS)/5_6_patch.spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(LOGS)/5_6_patch_extract.log && $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/patch.tcl RUN_LOG_NAME_STEM=5_6_patch)
+trim: patch
+	$(call stage,trim,cat $(STAMPS)/patch flow/trim_extract.tcl flow/trim.tcl flow/eco_clock.tcl,$(RESULTS)/5_route.odb,set -o pipefail; ODB=$(RESULTS)/5_4_patch.odb SPEF=$(RESULTS)/5_5_trim.spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(LOGS)/5_5_trim_extract.log && TRIM_PHASE=setup $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=5_5_trim && TRIM_PHASE=hold $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=5_5_trim_hold)
 
 final: $(FINAL_FROM)
 	$(call stage,final,cat $(STAMPS)/$(FINAL_FROM) flow/config.mk,$(RESULTS)/6_final.gds,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -1,10 +1,15 @@
 # ============================================================================
 # patch.tcl -- routed mending of what a threshold-voltage swap cannot mend
 # ============================================================================
-# Run by make patch through the flow's run target, on the trim's result
-# (5_5_trim.odb), timed on the extraction that flow/trim_extract.tcl
-# writes of it with the kit's rules (5_6_patch.spef). It writes
-# 5_route.odb, which the finishing stage takes on.
+# Run by make patch through the flow's run target, on the routed repair's
+# result (5_4_eco.odb), timed on the extraction that flow/trim_extract.tcl
+# writes of it with the kit's rules (5_4_patch.spef). It writes
+# 5_4_patch.odb, which the threshold-voltage trim (flow/trim.tcl) takes
+# on. It runs ahead of the trim: after the trim's swaps, on run 13's
+# database, its router stopped with DRT-1231 (no access point) at the SE
+# pin of a flop that neither stage had touched, with the supply keep-outs
+# and without them; 331 pins of cells that the trim had swapped kept
+# access points of their former masters.
 #
 # The routed repair (flow/eco.tcl) routes every signal net again after its
 # edits, and no repair follows that routing. Run 13's routing left two
@@ -22,7 +27,7 @@
 # wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_trim.odb 5_1_grt.sdc
+load_design 5_4_eco.odb 5_1_grt.sdc
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -34,7 +39,7 @@ set block [ord::get_db_block]
 set patch_slew_limit  300.0
 set patch_clock_limit 60.0
 
-set spef $::env(RESULTS_DIR)/5_6_patch.spef
+set spef $::env(RESULTS_DIR)/5_4_patch.spef
 if {![file exists $spef]} { error "patch: no extraction $spef" }
 read_spef -corner slow $spef
 read_spef -corner fast $spef
@@ -285,30 +290,33 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 
+# The router routes the changed nets only and keeps every other wire,
+# with the supply keep-outs (flow/supply_keepout.tcl) in place. If it
+# stops, every signal net is routed again along the kept guides, as the
+# routed repair does.
 source $::env(AMVR_ROOT)/flow/supply_keepout.tcl
-amvr_keepout_add
 if {![dict size $changed_nets]} {
     puts "patch: nothing changed; no routing"
-} elseif {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_6_patch_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-    # An ECO's router can stop at a pin without an access point on a net
-    # that was not touched (DRT-1231): then every signal net is routed
-    # again along the kept guides, as the routed repair does.
-    puts "patch: the router stopped ($message); every signal net is routed again"
-    set destroyed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+} else {
+    amvr_keepout_add
+    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_patch_drc.rpt \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+        puts "patch: the router stopped ($message); every signal net is routed again"
+        set destroyed 0
+        foreach net [$block getNets] {
+            if {[$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+        }
+        puts "patch: wires of $destroyed signal nets removed"
+        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_patch_drc.rpt \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
     }
-    puts "patch: wires of $destroyed signal nets removed"
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_6_patch_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    amvr_keepout_remove
 }
-amvr_keepout_remove
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 
 # Written before any extraction, which drops the router's patch wires
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_patch.odb
