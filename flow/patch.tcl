@@ -291,17 +291,65 @@ dict for {name net} $changed_nets {
 global_route -end_incremental
 
 # The router routes the changed nets only and keeps every other wire,
-# with the supply keep-outs (flow/supply_keepout.tcl) in place. If it
+# with the supply keep-outs (flow/supply_keepout.tcl) in place. On run
+# 13's database it stopped with DRT-1231 (a pin without an access point)
+# at the SE pin of a flop that the patch had not touched, before the trim
+# and after it, with the keep-outs and without them; the routed repair
+# met the same on run 07. The router names the pin only in the log, so
+# the stage reads the pins from its own log, removes the wires of their
+# nets too, and routes again, up to three times. If the router still
 # stops, every signal net is routed again along the kept guides, as the
 # routed repair does.
+proc patch_unreachable_pins {} {
+    set log [file join $::env(LOG_DIR) 5_4_patch.log]
+    # the router's messages reach the log through a pipe
+    after 3000
+    if {![file exists $log]} { error "patch: no log $log to read the router's messages from" }
+    set channel [open $log]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+    }
+    return [lsort -unique $pins]
+}
+
+proc patch_route {} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_patch_drc.rpt \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+}
+
 source $::env(AMVR_ROOT)/flow/supply_keepout.tcl
 if {![dict size $changed_nets]} {
     puts "patch: nothing changed; no routing"
 } else {
     amvr_keepout_add
-    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_patch_drc.rpt \
-            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-        puts "patch: the router stopped ($message); every signal net is routed again"
+    set routed 0
+    set handled [dict create]
+    for {set attempt 1} {$attempt <= 3} {incr attempt} {
+        if {![catch {patch_route} message]} { set routed 1; break }
+        set added 0
+        foreach pin [patch_unreachable_pins] {
+            if {[dict exists $handled $pin]} continue
+            dict set handled $pin 1
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} { puts "patch: the router's pin $pin is not in the database"; continue }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            dict set changed_nets [$net getName] $net
+            incr added
+            puts "patch: router attempt $attempt stopped ($message) at $pin; the wire of [$net getName] is removed too"
+        }
+        if {!$added} {
+            puts "patch: router attempt $attempt stopped ($message) with no new pin named in the log"
+            break
+        }
+    }
+    if {!$routed} {
+        puts "patch: every signal net is routed again"
         set destroyed 0
         foreach net [$block getNets] {
             if {[$net isSpecial]} continue
@@ -309,8 +357,7 @@ if {![dict size $changed_nets]} {
             if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
         }
         puts "patch: wires of $destroyed signal nets removed"
-        detailed_route -output_drc $::env(REPORTS_DIR)/5_4_patch_drc.rpt \
-            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+        patch_route
     }
     amvr_keepout_remove
 }
