@@ -105,8 +105,10 @@ Bits    Field           Meaning
 
 The block's z-order index is ``z = {blk_y[2], blk_x[2], blk_y[1], blk_x[1],
 blk_y[0], blk_x[0]}``. A one-block slice has both ``slice_start`` and
-``slice_end`` set. After a core reset the first descriptor must carry
-``pic_start`` and ``slice_start``.
+``slice_end`` set. After a core reset the first descriptor normally
+carries ``pic_start`` and ``slice_start``. Blocks that come ahead of the
+first ``pic_start`` are handled as section 3.4 gives, and blocks ahead of
+the first ``slice_start`` add to the zeroed accumulators of section 3.5.
 
 2.2 Pixel link
 --------------
@@ -471,7 +473,9 @@ reset, and the first beat after a reset lands on the logic's first
 running edge. Beats that transfer
 on the first three rising ``clk_core`` edges after ``rst_core_n`` falls
 are discarded, and from the fourth edge on every ``_ready`` and
-``res_valid`` is low until the reset has ended.
+``res_valid`` is low until the reset has ended. The reset ends on the
+third rising ``clk_core`` edge after ``rst_core_n`` rises, so these outputs
+are also low on the first three edges after the release.
 The core reset clears the reference window, the pixel buffer, every block
 in flight, the accumulators and counters, and the presence tables' built
 state, and it ends every handshake with the register side. The link
@@ -485,11 +489,12 @@ zeros, and reloads the core when the reset ends.
 
 ``rst_reg_n`` is synchronized to ``clk_reg`` in the same way, so
 ``reg_ack`` is low from the fourth rising ``clk_reg`` edge after
-``rst_reg_n`` falls. The reset first returns the register side's half of
-every handshake to idle, and resets the held and committed sets two
-``clk_reg`` cycles later, after the core has stopped copying. The core sees the
-register reset through a synchronizer, returns its half of every handshake
-to idle and keeps working with its active set. When the reset ends, the
+``rst_reg_n`` falls until at least the third rising edge after it rises.
+The reset first returns the register side's half of every handshake to
+idle, and resets the held and committed sets two ``clk_reg`` cycles later,
+after the core has stopped copying. The core sees the register reset
+through a synchronizer, returns its half of every handshake to idle and
+keeps working with its active set. When the reset ends, the
 reload copies the reset values to the core (section 4.3).
 
 5.3 Minimum lengths
@@ -555,11 +560,13 @@ register write against a reset   a request that has not been acknowledged
 7 Timing at the ports
 =====================
 
+The table gives the rates and latencies that are seen at the ports.
+
 ==================================== ======================================
 Quantity                             Value
 ==================================== ======================================
-block interval, window resident      at most 200 / N + 2 cycles (36 at
-(``block_cycles``)                   N = 6, 52 at N = 4, 28 at N = 8)
+block interval, window resident      at most 52 cycles at N = 4, 36 at
+(``block_cycles``)                   N = 6 and 28 at N = 8
 block interval, CTU stream with      at most 64 cycles
 slides (``stream_block_cycles``)
 slice cost accumulation              one cycle
@@ -569,6 +576,7 @@ slice-end record after the last      at most 7 cycles, with res_ready high
 block record of the slice
 ==================================== ======================================
 
-N is ``SATD_ENGINES``. The block interval is the mean interval between
+N is the parameter ``SATD_ENGINES`` of ``amvr`` (4 to 8), which is 4 in
+the delivered design. The block interval is the mean interval between
 block records over at least 48 consecutive blocks of one CTU, with
 pixels and window loaded ahead and ``res_ready`` high.
