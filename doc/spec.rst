@@ -253,14 +253,15 @@ Each block has 25 candidates (9 integer, 8 half-pel and 8 quarter-pel)
 of eight engine cycles each, 200 engine cycles in all. With N engines in
 lockstep rounds the steady interval is ``200 / N`` cycles when every round
 is full, plus the rounds that ring chaining leaves partly empty. The
-specification's figures are ``200 / N + 2``: 52 cycles at four engines,
-36 at six and 28 at eight.
+specification's figures are 52 cycles at four engines, 36 at six and 28
+at eight.
 
 A CTU stream adds the window slides. A slide writes 1,024 words at one
 word per cycle. Its first 512 words replace columns that only blocks 0 to
 47 read, so they are written while the last quadrant is processed, and
 only the second 512 words stall the next CTU. That gives about
-``64 (200 / N + 2) + 512 - (blocks in flight)`` cycles per CTU, under the
+``64 B + 512 - (blocks in flight)`` cycles per CTU, where B is the block
+interval above, under the
 64 cycles per block that one 8K30 pipe needs at every N from 4 to 8.
 
 The workload run of the testbench measures both figures
