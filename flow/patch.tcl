@@ -292,14 +292,17 @@ global_route -end_incremental
 
 # The router routes the changed nets only and keeps every other wire,
 # with the supply keep-outs (flow/supply_keepout.tcl) in place. On run
-# 13's database it stopped with DRT-1231 (a pin without an access point)
-# at the SE pin of a flop that the patch had not touched, before the trim
-# and after it, with the keep-outs and without them; the routed repair
-# met the same on run 07. The router names the pin only in the log, so
-# the stage reads the pins from its own log, removes the wires of their
-# nets too, and routes again, up to three times. If the router still
-# stops, every signal net is routed again along the kept guides, as the
-# routed repair does.
+# 13's database and on run 14's it stopped with DRT-1231 (a pin without
+# an access point) at scan pins of flops that the patch had not touched,
+# before the trim and after it, with the keep-outs and without them; the
+# routed repair met the same on run 07. The router names the pin only in
+# the log, so the stage reads the pins from its own log, removes the
+# wires of their nets too, and routes again, up to three times. Run 14
+# then routed every signal net again in the same session and ended with
+# 2,421 markers (the routed repair's own routing of all nets had ended
+# with none), so the stage no longer does that: if the router still stops
+# or leaves a marker, the patch is dropped and the routed repair's
+# database goes on to the trim unchanged.
 proc patch_unreachable_pins {} {
     set log [file join $::env(LOG_DIR) 5_4_patch.log]
     # the router's messages reach the log through a pipe
@@ -315,20 +318,29 @@ proc patch_unreachable_pins {} {
     return [lsort -unique $pins]
 }
 
-proc patch_route {} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_4_patch_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+proc patch_markers {} {
+    set report $::env(REPORTS_DIR)/5_4_patch_drc.rpt
+    if {![file exists $report]} { return -1 }
+    set channel [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+    return $count
 }
 
 source $::env(AMVR_ROOT)/flow/supply_keepout.tcl
-if {![dict size $changed_nets]} {
+set routed [expr {![dict size $changed_nets]}]
+if {$routed} {
     puts "patch: nothing changed; no routing"
 } else {
     amvr_keepout_add
-    set routed 0
     set handled [dict create]
     for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        if {![catch {patch_route} message]} { set routed 1; break }
+        file delete -force $::env(REPORTS_DIR)/5_4_patch_drc.rpt
+        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_patch_drc.rpt \
+                -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+            set routed 1
+            break
+        }
         set added 0
         foreach pin [patch_unreachable_pins] {
             if {[dict exists $handled $pin]} continue
@@ -348,18 +360,18 @@ if {![dict size $changed_nets]} {
             break
         }
     }
-    if {!$routed} {
-        puts "patch: every signal net is routed again"
-        set destroyed 0
-        foreach net [$block getNets] {
-            if {[$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
-        }
-        puts "patch: wires of $destroyed signal nets removed"
-        patch_route
-    }
     amvr_keepout_remove
+    if {$routed} {
+        set markers [patch_markers]
+        puts "patch: the router ended with $markers markers"
+        if {$markers != 0} { set routed 0 }
+    }
+}
+
+if {!$routed} {
+    puts "patch: the changed nets could not be routed clean; the patch is dropped and 5_4_eco.odb goes on unchanged as 5_4_patch.odb"
+    file copy -force $::env(RESULTS_DIR)/5_4_eco.odb $::env(RESULTS_DIR)/5_4_patch.odb
+    exit 0
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -53,7 +53,7 @@ database up to the trim, whose slew step was added after that run.
 | Register clock 250 MHz | every `clk_reg` check of the sign-off run passes | run 12, 5bba818 | met |
 | Hold 8 ps at SS and FF | worst hold slack +9.4 ps at SS, +12.4 ps at TT and +4.2 ps at FF, in both modes (run 11: -0.87 ps at SS on one scan link) | run 12, 5bba818 | met |
 | Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF and met; 31,445 scan flops in 48 chains of 398 to 668 flops, each starting and ending beside its ports, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 12, 5bba818 | met |
-| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained`, `exceptions` and `clocks` pass on the layout; clock-pin slew within 60 ps at every corner; port-register skew 33.3 ps at SS against 50 ps after the trim (run 11: 70.4 ps, `u_ref_link` clocked late) | run 12, 5bba818 | met |
+| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained`, `exceptions` and `clocks` pass on the layout; clock-pin slew 45.1 ps at TT against 60 ps (sign-off reads it at TT only); port-register skew 33.3 ps at SS against 50 ps after the trim (run 11: 70.4 ps, `u_ref_link` clocked late) | run 12, 5bba818 | met |
 | Starting utilization 48%, outline fixed at RTL freeze | die 562.777 by 143.934 um (81,002.7 um2, at most 81,003), set as coordinates and checked by `make check-floorplan`; the synthesized area fills 47.98% of its core | run 12, 5bba818 | met |
 | SLVT at most 28% of cells | 9.2% (17,588 of 191,577 cells) | run 12, 5bba818 | met |
 | Static IR drop at most 3% per rail | 2.41% (16.8 mV) on VDD and 2.09% (14.7 mV) on VSS with the workload's activity (167.2 mW), fed at the 206 M7 pin shapes of each net (sign-off `ir`); the hand-off IR report of `make views` reads 2.40% on VDD and 2.06% on VSS (averages 1.42% and 1.17%) | run 12, 5bba818 | met |
@@ -81,7 +81,7 @@ review or a failing test, given in its commit message.
 | `make final` | fill, final database, netlist, SPEF and GDS, from `make trim` (`ECO=0`: from detailed routing) |
 | `make eco` | clock leaf and port-register fixes, slew, setup and hold repair on the routed database, then detailed routing of all nets again along the kept global-route guides (`flow/eco.tcl`, `flow/eco_clock.tcl`) |
 | `make trim` | threshold-voltage trim of the repaired database: a faster clock branch for port registers clocked late, then setup and hold, each by swapping cells for their twins of another threshold voltage, which keep every pin, place and wire (`flow/trim.tcl`, one session for setup and one for hold, each reading after a full update of the timer, timed on the extraction of `flow/trim_extract.tcl` with the kit's rules); an endpoint still under the hold margin tries its capturing flop one step slower, and the driver of a net over the slew limit goes one step faster |
-| `make patch` | on the routed repair's result, extracted with the kit's rules: each clock leaf with a register clock pin over 60 ps of slew at SS and each buffer-driven net with a pin over 300 ps has its loads cut into groups along their box (8 registers or 30 loads), each group but the nearest with a twin of the driver at its centre, and only the nets whose pins changed are routed again (`flow/patch.tcl`); the trim takes its result |
+| `make patch` | on the routed repair's result, extracted with the kit's rules: each clock leaf with a register clock pin over 60 ps of slew at SS and each buffer-driven net with a pin over 300 ps has its loads cut into groups along their box (8 registers or 30 loads), each group but the nearest with a twin of the driver at its centre, and only the nets whose pins changed are routed again (`flow/patch.tcl`); if the router stops or leaves a marker, the patch is dropped and the routed repair's database goes on unchanged; the trim takes the result |
 | `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC of each mode, SPEF (extracted with the kit's rules, as sign-off extracts), GDS, timing reports of both modes at SS, TT and FF, and the static drop with a drop map (needs the power file of a whole sign-off run) |
 | `make picture` | the floorplan picture of the final database (`build/floorplan.png`) |
 | `make signoff` | everything above from a clean checkout, `signoff run signoff/amvr.toml -j 6` with the project checks and the timing views beside it (`RECORD=1` renews `runs/signoff.csv`) |
