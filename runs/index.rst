@@ -32,6 +32,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 11    667977f   GDS (ECO)    -7.0      -22        -0.9   0          3     28,426
 12    5bba818   GDS (trim)   +3.7      0          +4.2   0          3     28,426
 13    3994cdd   GDS (trim)   +3.2      0          -0.3   0          0     28,418
+14    0fcd640   GDS (patch)  +6.9      0          +3.0   0          2,421 --
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -47,7 +48,12 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``05_first_clock_tree.rst``, ``06_first_full_pass.rst``,
 ``07_balanced_tree.rst``, ``08_routed_repair.rst``,
 ``09_clock_reset_repair.rst``, ``10_reset_and_scan_order.rst``,
-``11_release_run.rst``, ``12_trim_run.rst`` and ``13_keepout_run.rst``.
+``11_release_run.rst``, ``12_trim_run.rst``, ``13_keepout_run.rst`` and
+``14_patch_run.rst``. Run 14 is a whole run from an empty build folder
+with the patch stage; its patch left 2,421 router markers (the DRC
+column), and the sign-off command ran on its ``slack``, ``electrical``
+and ``clocks`` groups only, which give its timing columns. It has no
+area of its own, since the whole sign-off run was not made.
 Run 13 is a whole run from an empty build folder with the M3 keep-outs
 grown to 20 nm; its trim was fixed and restarted three times in the same
 folder, and its area and DRC columns are read as run 11's are. Its

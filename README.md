@@ -44,8 +44,23 @@ SIGNOFF FAIL (24 groups passed, `clocks` and `electrical` failed,
 `slack` open): hold -0.275 ps at FF on one scan link and
 18 pins over the slew limit at FF (0.3288 ns against 0.32 ns, all on the
 loads of one buffer) are open, and so is a clock-pin slew of 76.0 ps at TT (60 ps allowed) at 12 of `u_ref_link`'s port registers; setup is +4.1 ps at SS. `signoff/pending`
-lists run 13's open items, since a clean checkout now rebuilds run 13's
-database up to the trim, whose slew step was added after that run.
+lists the open items with their figures.
+
+Run 14 (`runs/14_patch_run.rst`), a whole run from an empty build
+folder with a new patch stage after the routed repair and a capture step
+in the trim, did not reach a full sign-off run. The trim's capture step
+mended run 13's hold miss (the scan link read +2.98 ps), and the patch
+split the leaf and the net that broke the slew limits, but the router
+could not route the patch's changed nets alone (it stopped three times
+with DRT-1231 at scan pins of untouched flops), and its routing of every
+net in the same session ended with 2,421 markers. The patch now drops
+its edits in that case.
+On that database the sign-off command's `slack` and `electrical` groups
+pass (setup +6.9 ps at SS, hold +3.0 ps at FF, no pin over the slew
+limit); its `clocks` group did not end before the run was stopped, and a
+diagnostic session read 45.7 ps of clock-pin slew at TT at worst. Those
+figures are of a database with router markers, so the table stays run
+12's.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
