@@ -23,8 +23,9 @@
 # Such a net has its loads cut into groups, and each group but the one
 # nearest the driver gets a twin of the driver, on the driver's input
 # net, placed at the group's centre (patch_split_net below).
-# Only the nets whose pins changed are routed again; the rest keep their
-# wires.
+# The nets whose pins changed get new global routes; the rest keep their
+# guides, and the router then lays every signal net again along them
+# (see the routing section below for why not the changed nets alone).
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco.odb 5_1_grt.sdc
@@ -290,34 +291,19 @@ dict for {name net} $changed_nets {
 }
 global_route -end_incremental
 
-# The router routes the changed nets only and keeps every other wire,
-# with the supply keep-outs (flow/supply_keepout.tcl) in place. On run
-# 13's database and on run 14's it stopped with DRT-1231 (a pin without
-# an access point) at scan pins of flops that the patch had not touched,
-# before the trim and after it, with the keep-outs and without them; the
-# routed repair met the same on run 07. The router names the pin only in
-# the log, so the stage reads the pins from its own log, removes the
-# wires of their nets too, and routes again, up to three times. Run 14
-# then routed every signal net again in the same session and ended with
-# 2,421 markers (the routed repair's own routing of all nets had ended
-# with none), so the stage no longer does that: if the router still stops
-# or leaves a marker, the patch is dropped and the routed repair's
-# database goes on to the trim unchanged.
-proc patch_unreachable_pins {} {
-    set log [file join $::env(LOG_DIR) 5_4_patch.log]
-    # the router's messages reach the log through a pipe
-    after 3000
-    if {![file exists $log]} { error "patch: no log $log to read the router's messages from" }
-    set channel [open $log]
-    set text [read $channel]
-    close $channel
-    set pins {}
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-        lappend pins $pin
-    }
-    return [lsort -unique $pins]
-}
-
+# Every signal wire goes, and the router lays all nets again along the
+# kept guides, in the one detailed_route of this session, as the routed
+# repair does (flow/eco.tcl). Routing the changed nets alone stopped with
+# DRT-1231 (a pin without an access point) at scan pins of flops that the
+# patch had not touched, on run 13's database and on run 14's, before the
+# trim and after it, with the supply keep-outs and without them; removing
+# the named pins' wires too and routing again stopped three times at
+# three other pins on run 14, and a routing of every net that followed in
+# the same session, after those stops, ended with 2,421 markers. The
+# routed repair's routing of every net, the first in its session, ended
+# with none on runs 13 and 14. If the router stops or leaves a marker, the
+# patch is dropped and the routed repair's database goes on to the trim
+# unchanged.
 proc patch_markers {} {
     set report $::env(REPORTS_DIR)/5_4_patch_drc.rpt
     if {![file exists $report]} { return -1 }
@@ -332,33 +318,20 @@ set routed [expr {![dict size $changed_nets]}]
 if {$routed} {
     puts "patch: nothing changed; no routing"
 } else {
+    set destroyed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire; incr destroyed }
+    }
+    puts "patch: wires of $destroyed signal nets removed; detailed routing along the guides"
     amvr_keepout_add
-    set handled [dict create]
-    for {set attempt 1} {$attempt <= 3} {incr attempt} {
-        file delete -force $::env(REPORTS_DIR)/5_4_patch_drc.rpt
-        if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_patch_drc.rpt \
-                -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-            set routed 1
-            break
-        }
-        set added 0
-        foreach pin [patch_unreachable_pins] {
-            if {[dict exists $handled $pin]} continue
-            dict set handled $pin 1
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL"} { puts "patch: the router's pin $pin is not in the database"; continue }
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial]} continue
-            set wire [$net getWire]
-            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-            dict set changed_nets [$net getName] $net
-            incr added
-            puts "patch: router attempt $attempt stopped ($message) at $pin; the wire of [$net getName] is removed too"
-        }
-        if {!$added} {
-            puts "patch: router attempt $attempt stopped ($message) with no new pin named in the log"
-            break
-        }
+    file delete -force $::env(REPORTS_DIR)/5_4_patch_drc.rpt
+    if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_patch_drc.rpt \
+            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
+        puts "patch: the router stopped: $message"
+    } else {
+        set routed 1
     }
     amvr_keepout_remove
     if {$routed} {
