@@ -33,6 +33,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 12    5bba818   GDS (trim)   +3.7      0          +4.2   0          3     28,426
 13    3994cdd   GDS (trim)   +3.2      0          -0.3   0          0     28,418
 14    0fcd640   GDS (patch)  +6.9      0          +3.0   0          2,421 --
+15    0722317   GDS (patch)  +3.8      0          +2.4   0          0     --
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -48,8 +49,13 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``05_first_clock_tree.rst``, ``06_first_full_pass.rst``,
 ``07_balanced_tree.rst``, ``08_routed_repair.rst``,
 ``09_clock_reset_repair.rst``, ``10_reset_and_scan_order.rst``,
-``11_release_run.rst``, ``12_trim_run.rst``, ``13_keepout_run.rst`` and
-``14_patch_run.rst``. Run 14 is a whole run from an empty build folder
+``11_release_run.rst``, ``12_trim_run.rst``, ``13_keepout_run.rst``,
+``14_patch_run.rst`` and ``15_patch_full_route.rst``. Run 15 is a whole
+run from an empty build folder whose patch routes every net again; its
+DRC column is the patch's router markers, and its sign-off run was
+stopped after 19 groups had passed, ``slack`` among them (its timing
+columns), and before the run ended, so it has no area of its own. Its record gives diagnostic readings of the same
+patch on run 14's build, which are not sign-off and not in the table. Run 14 is a whole run from an empty build folder
 with the patch stage; its patch left 2,421 router markers (the DRC
 column), and the sign-off command ran on its ``slack``, ``electrical``
 and ``clocks`` groups only, which give its timing columns. It has no

@@ -62,6 +62,25 @@ diagnostic session read 45.7 ps of clock-pin slew at TT at worst. Those
 figures are of a database with router markers, so the table stays run
 12's.
 
+Run 15 (`runs/15_patch_full_route.rst`) is a whole run from a clean
+checkout of 0722317 with an empty build folder, whose patch stage routes
+every signal net again after its splits instead of the changed nets
+alone. Its patch split the same port leaf and run 13's 87-load net and
+routed clean (0 markers), and the trim's capture step took the scan
+link to +2.4 ps of hold at its reading. The flow took 4 h 44 min to the
+final database. Of its sign-off run, the project checks (final
+database, M8 to V8, four-state run, scan shift of every chain) passed,
+and so did every sign-off group that ended in the 55 minutes before the
+run was stopped, 19 of them, `slack`, `electrical`, `drc` and `lvs`
+among them (setup +3.8 ps at SS, hold +2.4 ps at FF). `clocks`, `sdc`,
+`constrained`, `exceptions`, `routing`, `ir`, `goals`, `faults`,
+`levels`, `record` and the views did not end, so run 15 has no verdict
+yet, and the table stays run 12's. On run 14's build,
+the same patch also routed clean, and diagnostic sessions (not sign-off)
+read setup +6.9 ps at SS, hold +3.0 ps at FF, no slew miss at any
+corner and 45.7 ps of clock-pin slew at TT. `signoff/pending` is empty,
+since both of its items are mended on that database.
+
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
 | Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack +3.7 ps at SS with extracted parasitics (sign-off), met at TT, FF and in `shift`; run 11, before the trim: -7.0 ps on 9 endpoints | run 12, 5bba818 | met |
@@ -96,7 +115,7 @@ review or a failing test, given in its commit message.
 | `make final` | fill, final database, netlist, SPEF and GDS, from `make trim` (`ECO=0`: from detailed routing) |
 | `make eco` | clock leaf and port-register fixes, slew, setup and hold repair on the routed database, then detailed routing of all nets again along the kept global-route guides (`flow/eco.tcl`, `flow/eco_clock.tcl`) |
 | `make trim` | threshold-voltage trim of the repaired database: a faster clock branch for port registers clocked late, then setup and hold, each by swapping cells for their twins of another threshold voltage, which keep every pin, place and wire (`flow/trim.tcl`, one session for setup and one for hold, each reading after a full update of the timer, timed on the extraction of `flow/trim_extract.tcl` with the kit's rules); an endpoint still under the hold margin tries its capturing flop one step slower, and the driver of a net over the slew limit goes one step faster |
-| `make patch` | on the routed repair's result, extracted with the kit's rules: each clock leaf with a register clock pin over 60 ps of slew at SS and each buffer-driven net with a pin over 300 ps has its loads cut into groups along their box (8 registers or 30 loads), each group but the nearest with a twin of the driver at its centre, and only the nets whose pins changed are routed again (`flow/patch.tcl`); if the router stops or leaves a marker, the patch is dropped and the routed repair's database goes on unchanged; the trim takes the result |
+| `make patch` | on the routed repair's result, extracted with the kit's rules: each clock leaf with a register clock pin over 60 ps of slew at SS and each buffer-driven net with a pin over 300 ps has its loads cut into groups along their box (8 registers or 30 loads), each group but the nearest with a twin of the driver at its centre; the changed nets get new global routes and every signal net is then routed again along the kept guides, as in `make eco` (`flow/patch.tcl`); if the router stops or leaves a marker, the patch is dropped and the routed repair's database goes on unchanged; the trim takes the result |
 | `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC of each mode, SPEF (extracted with the kit's rules, as sign-off extracts), GDS, timing reports of both modes at SS, TT and FF, and the static drop with a drop map (needs the power file of a whole sign-off run) |
 | `make picture` | the floorplan picture of the final database (`build/floorplan.png`) |
 | `make signoff` | everything above from a clean checkout, `signoff run signoff/amvr.toml -j 6` with the project checks and the timing views beside it (`RECORD=1` renews `runs/signoff.csv`) |
