@@ -3,9 +3,9 @@
    15_patch_full_route.rst  --  the patch routing every net; whole run
    ===========================================================================
 
-==============================================================
+================================================================
 Run 15: the patch routes every net; whole run to the final stage
-==============================================================
+================================================================
 
 New against run 14: the patch stage (``flow/patch.tcl``, 80f0ef2) no
 longer routes its changed nets alone. After its splits and the
