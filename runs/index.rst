@@ -34,6 +34,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 13    3994cdd   GDS (trim)   +3.2      0          -0.3   0          0     28,418
 14    0fcd640   GDS (patch)  +6.9      0          +3.0   0          2,421 --
 15    0722317   GDS (patch)  +3.8      0          +2.4   0          0     --
+16    a71a087   GDS (patch)  --        --         --     0          0     --
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -50,7 +51,14 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``07_balanced_tree.rst``, ``08_routed_repair.rst``,
 ``09_clock_reset_repair.rst``, ``10_reset_and_scan_order.rst``,
 ``11_release_run.rst``, ``12_trim_run.rst``, ``13_keepout_run.rst``,
-``14_patch_run.rst`` and ``15_patch_full_route.rst``. Run 15 is a whole
+``14_patch_run.rst``, ``15_patch_full_route.rst`` and
+``16_rerun_new_machine.rst``. Run 16 is run 15's whole run again from an
+empty build folder, with the same stage inputs and the same figures at
+every stage; its DRC column is the patch's router markers, its sign-off
+command ran only on the groups that run 15 had not ended, before it was
+stopped, and without ``slack``, so it has no timing or area columns of
+its own (the trim's readings, setup 3.8 ps and hold 2.4 ps, are run
+15's). Run 15 is a whole
 run from an empty build folder whose patch routes every net again; its
 DRC column is the patch's router markers, and its sign-off run was
 stopped after 19 groups had passed, ``slack`` among them (its timing
@@ -85,6 +93,6 @@ and ``placed_run02.png`` that of run 02, both drawn by
 flip-flops coloured by unit (blue interpolator, red SATD engines, green
 region buffers, purple crossbar, cyan scheduler, brown hash unit), other
 cells grey, banks orange. ``floorplan.png`` is drawn from the final
-database of run 11 by ``make picture`` (``scripts/dump_cells.tcl`` and
+database of run 16 by ``make picture`` (``scripts/dump_cells.tcl`` and
 ``scripts/picture.py``), with the cells coloured by unit, the banks by
 kind and the signal pins by interface.

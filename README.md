@@ -16,7 +16,7 @@ a reduced seven-layer stack (M1 to M7) for 1.0 GHz at the slow corner.
 
 ![Floorplan of the final database](runs/floorplan.png)
 
-The picture is the final database of run 12 (`runs/floorplan.png`, drawn
+The picture is the final database of run 16 (`runs/floorplan.png`, drawn
 by `make picture`): the twelve north banks and the eight hash banks
 outlined by kind, the placed cells coloured by the unit that they serve,
 and the signal pins on their edges.
@@ -81,6 +81,21 @@ read setup +6.9 ps at SS, hold +3.0 ps at FF, no slew miss at any
 corner and 45.7 ps of clock-pin slew at TT. `signoff/pending` is empty,
 since both of its items are mended on that database.
 
+Run 16 (`runs/16_rerun_new_machine.rst`) is run 15 again, from a clean
+checkout of a71a087 (the same stage inputs) with an empty build folder,
+since run 15's build folder was lost with its machine before its
+sign-off run ended. Every stage repeated run 15's figures: 9 markers
+after detailed routing, 2,184 cells in the routed repair and 0 markers
+after its routing, the same two patch splits and 0 markers, and the
+same trim (setup 3.8 ps and hold 2.4 ps at the trim's reading). The
+flow took 5 h 14 min. The sign-off groups that had not ended on run 15
+were then started on the final database with `--only` and stopped about
+30 minutes in: size, bench and placement passed, and clocks, sdc,
+constrained, exceptions, routing, power, ir, goals, faults and levels
+had not ended; no group failed. A
+whole `make signoff RECORD=1` on this build has not been made, so the
+block has no verdict from run 16 yet, and the table stays run 12's.
+
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
 | Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack +3.7 ps at SS with extracted parasitics (sign-off), met at TT, FF and in `shift`; run 11, before the trim: -7.0 ps on 9 endpoints | run 12, 5bba818 | met |
@@ -140,7 +155,8 @@ Yosys (with its built-in slang front end), Verilator, Icarus Verilog 13
 Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the ASAP7 kit of
 the flow. `build/` is made by the first command and holds every result.
 `python3 tests/cases/make_cases.py` rewrites the committed bench cases
-from the reference model (`model/amvr_model.py`).
+from the reference model (`model/amvr_model.py`). `python3 scripts/record_tables.py build`
+prints a run record's stage times and the sign-off groups' results.
 
 The specification's targets that the sign-off command does not measure
 are covered by project scripts: the SLVT share, strap share, utilization,
