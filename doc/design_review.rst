@@ -203,10 +203,10 @@ specification and the design. The table gives them in the same form.
        datapath was cut (loop-free planner, shared plane sets, lighter
        engine). The limits were set at RTL freeze for four engines: at
        most 330,000 cells (twice the corrected plan of about 165,000) and
-       52 cycles a block. Run 12's sign-off passes both (161,264 cells,
+       52 cycles a block. Run 16's sign-off passes both (161,264 cells,
        51.05 cycles a block).
      - run 01 and later synthesis counts; ``test=workload``; sign-off
-       ``size`` and ``bench`` (run 12)
+       ``size`` and ``bench`` (run 16)
    * - L7
      - Registering ``res_ready`` at the port means the unit learns of a
        transfer one cycle late, so a record held high for two cycles

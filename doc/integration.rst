@@ -110,12 +110,12 @@ drops about four times as much.
 --------------------
 
 The table gives the load at the workload, as the sign-off command
-measured it on run 12 at the typical corner (0.70 V). Each bank counts
+measured it on run 16 at the typical corner (0.70 V). Each bank counts
 with the power of its typical model plus 3 mW, as the specification
 sets, so the bank share is an estimate.
 
 ================================ ==========================================
-Quantity                         Run 12
+Quantity                         Run 16
 ================================ ==========================================
 power, cells and banks           167.2 mW
 of which the 20 banks            116.6 mW (56.6 mW from the model, 60 mW
@@ -130,7 +130,7 @@ The current is not spread evenly over the feed points, and no figure per
 point is reported. The drop holds with every feed point at the supply.
 In the chip the drop of the chip grid up to the feed points adds to that
 of the block, so the specification's 3% per rail must be shared between
-the two levels. At run 12's figures the block takes 2.41% of it on VDD,
+the two levels. At run 16's figures the block takes 2.41% of it on VDD,
 which leaves 0.59% (4.1 mV) for the chip grid. ``build/views/ir/ir.rpt``
 gives the worst and average drop of the final run at its workload power,
 and ``build/views/ir/drop_map_VDD.csv`` and ``drop_map_VSS.csv`` give the
@@ -215,20 +215,21 @@ rising edge at the registers.
 =========== ======= ============ ==============================================
 Clock       Corner  Insertion    Measured
 =========== ======= ============ ==============================================
-clk_core    SS      805.0 ps     run 12, sign-off, extracted parasitics
-clk_core    TT      604.0 ps     run 12, sign-off, extracted parasitics
-clk_core    FF      490.2 ps     run 12, sign-off, extracted parasitics
-clk_reg     SS      267.4 ps     run 12, sign-off, extracted parasitics
-clk_reg     TT      193.1 ps     run 12, sign-off, extracted parasitics
-clk_reg     FF      152.2 ps     run 12, sign-off, extracted parasitics
+clk_core    SS      805.0 ps     run 16, sign-off, extracted parasitics
+clk_core    TT      604.0 ps     run 16, sign-off, extracted parasitics
+clk_core    FF      490.2 ps     run 16, sign-off, extracted parasitics
+clk_reg     SS      268.2 ps     run 16, sign-off, extracted parasitics
+clk_reg     TT      193.8 ps     run 16, sign-off, extracted parasitics
+clk_reg     FF      152.8 ps     run 16, sign-off, extracted parasitics
 =========== ======= ============ ==============================================
 
-On run 12 the registers of ``clk_core`` are clocked from 674.5 to
-937.8 ps at SS and the banks from 704.6 to 866.6 ps (hand-off timing
-report, func, SS); ``clk_reg``'s registers from 238.1 to 296.6 ps. The
-routed repair of run 11 added delay buffers at four early port
-registers and split no leaf, and run 12's trim moved the five clock
-cells above ``u_ref_link``'s port registers to SLVT. The insertion delays of the final run at
+On run 16 the registers of ``clk_core`` are clocked from 669.8 to
+920.0 ps at SS and the banks from 696.5 to 843.6 ps (hand-off timing
+report, func, SS); ``clk_reg``'s registers from 236.7 to 295.3 ps. The
+routed repair added delay buffers at six early port registers, the
+patch split one port-register clock leaf of ``u_ref_link``, and the
+trim moved the two clock buffers above ``u_ref_link``'s port registers
+to SLVT. The insertion delays of the final run at
 SS, TT and FF come from its views. Each report
 ``build/views/timing/MODE_CORNER.rpt`` gives, for each clock, the mean
 arrival at the registers, the earliest and latest arrival at the
@@ -243,11 +244,12 @@ the block.
 The sign-off command requires every register on a port path to be
 clocked within 5% of the period from its clock's mean arrival (50 ps for
 ``clk_core``) at every corner, and every clock pin to have at most 60 ps
-of slew at the typical corner. On run 12 both hold at every corner
-(``clocks`` passes): the port registers are within 33.3 ps of the mean
-at SS, and clock-pin slew is within the limit. On run 11 the
+of slew at the typical corner. On run 16 both hold at every corner
+(``clocks`` passes): the port registers are within 36.4 ps of the mean
+at SS (26.5 ps at TT, 24.6 ps at FF), and clock-pin slew is 44.9 ps at
+TT at worst. On run 11 the
 ``u_ref_link`` port registers were clocked up to 70.4 ps after the mean;
-the trim of run 12 sped up their branch to 33.3 ps after it at SS, and
+the trim sped up their branch (33.3 ps after it at SS on run 12), and
 the setup of their inputs (``ref_data[55]`` missed by 3.8 ps on run 11)
 is met. The port budgets count from the mean arrival, so each port
 register may differ from it by up to the 50 ps limit.
@@ -331,7 +333,7 @@ and each chain is ordered inside its band by clock leaf once the tree
 exists, cut from whole clock leaves. The scan flip-flop of the kit (SDFH) has only
 the inverted output QN. Each flop therefore passes its inverted state to
 the next one, and a chain of odd length delivers its input inverted. In
-run 12 the chains hold 31,445 scan flops, 398 to 668 a chain, and the
+run 16 the chains hold 31,445 scan flops, 398 to 668 a chain, and the
 scan shift simulation of its final netlist shifts a 732-bit pattern
 through all 48 at 5.0 ns. The length of each chain and whether it
 inverts follow from the stitch of the final database, and ``make
@@ -420,7 +422,11 @@ sign-off's. Up to run 12 the views had neither: on run 12 they read setup
 at SS 4.3 ps worse (the flow's reduced extraction rules) and ``shift``
 hold at FF 7.4 ps worse (the reference pin) than sign-off. With both, a
 test on run 12's final database gave sign-off's figures: ``func`` at SS
-+3.7 ps setup and +9.4 ps hold, ``shift`` at FF +4.2 ps hold.
++3.7 ps setup and +9.4 ps hold, ``shift`` at FF +4.2 ps hold. On run 16's
+final database the views' reports (``build/views/summary.rpt``) give the
+sign-off command's worst slacks at every mode and corner: ``func`` at SS
++3.8 ps setup and +12.6 ps hold, at FF +2.4 ps hold (sign-off: +3.797,
++12.61 and +2.398 ps).
 
 =========== ============ ==================
 Corner      Kit corner   Conditions

@@ -4,7 +4,7 @@
    ===========================================================================
 
 ==============================
-Outcrop-AMVR release 1.1
+Outcrop-AMVR release 1.2
 ==============================
 
 What the block is
@@ -24,45 +24,65 @@ TT and FF.
 Where the figures come from
 ===========================
 
-Every figure of this release comes from run 12
-(``runs/12_trim_run.rst``). Its stages up to the routed repair are run
-11's (``runs/11_release_run.rst``: ``make signoff RECORD=1`` in a clean
-checkout with an empty build folder, stages at 667977f), kept because
-their inputs are unchanged; the threshold-voltage trim, the finishing
-stage, the sign-off command with ``--record``, the project checks and the
-views ran at 5bba818. The release commit changes no input of a stage, so
-a clean checkout of it rebuilds the same database; that whole run from an
-empty build folder has not been made for this release.
-``runs/signoff.csv`` is run 12's ``--record``.
+Every figure of this release comes from run 16
+(``runs/16_rerun_new_machine.rst``): ``make signoff RECORD=1`` in a clean
+checkout of a71a087 with an empty build folder. The flow's stages ran in
+one invocation (5 h 14 min); its sign-off step was stopped, and a second
+``make signoff RECORD=1`` on the kept build, where every stage's inputs
+were unchanged, ran the whole sign-off step (2 h 16 min): the sign-off
+command with ``--record``, the project checks and the views.
+``runs/signoff.csv`` is that run's ``--record``. The release commit
+changes no input of a stage (the commits after a71a087 change records,
+documents, the README and a record script), so a clean checkout of it
+rebuilds the same database.
 
 What is signed off
 ==================
 
-The block is **not signed off**. The sign-off command's verdict on run 12
-is SIGNOFF OPEN (27 groups pass, ``routing`` is open), and under the release bars (``signoff run signoff/amvr.toml --release``,
-run on the same build after the record, 1 h 43 min at ``-j 8``), where an
-open item fails, it is SIGNOFF FAIL: 28 groups passed (``record`` among
-them: the figures agree with ``runs/signoff.csv``), ``routing`` failed. Every group but ``routing`` passes on the release database: design, size, bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement, macros, grid, power, ir, drc, lvs, electrical, parasitics, slack (setup +3.7 ps at SS, hold +4.2 ps at FF at worst), corners, clocks (port-register skew 33.3 ps at SS), sdc, constrained, exceptions, goals and lock. The project's own checks pass: the floorplan and
-final checks (outline, banks, pins, scan chains, straps, SLVT share), the
-M8 to V8 check of the GDS, the four-state run and the scan shift
-simulation of every chain. The hand-off views built from the release database, and their completeness check passed (26 files); their IR report reads 2.40% on VDD and 2.06% on VSS at the workload's 167.2 mW.
+The block is **signed off**. The sign-off command's verdict on run 16 is
+SIGNOFF PASS: 27 groups pass (design, size, bench, coverage, mutants,
+gatesim, equiv, rtl, structure, crossings, placement, macros, grid,
+routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, goals), and ``frozen``,
+``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` do not
+apply to the block or to a recording run. ``lock`` did not apply in the
+recording clone, which had no lock folder beside it; it passed in a run
+of its own in the project's checkout and in the release run.
+Under the release bars (``signoff run signoff/amvr.toml --release``,
+run on the same build after the record, from the project's checkout at
+fc33d30, whose stage inputs equal a71a087's, 2 h 27 min at ``-j 8``) the
+verdict is SIGNOFF PASS too: 29 groups passed, ``lock`` and ``record``
+among them (``record``: 18 of 18, the figures equal
+``runs/signoff.csv``), and ``frozen``, ``antenna``, ``rebuilt``,
+``levels`` and ``faults`` do not apply.
+
+The main figures, with extracted parasitics: setup +3.8 ps at SS, hold
++2.4 ps at FF (+12.6 ps at SS), both modes met at SS, TT and FF;
+port-register skew 36.4 ps at SS against 50 ps; clock-pin slew 44.9 ps
+at TT against 60 ps; no pin over the slew or capacitance limits; 0 DRC
+violations, 0 LVS shorts or opens, 0 router markers; static drop 2.41%
+on VDD and 2.09% on VSS at 167.2 mW; 161,264 cells of the 330,000
+allowed; 51.05 cycles a block against 52.
+
+The project's own checks pass: the final check (outline, banks, pins,
+scan chains, straps, SLVT share), the M8 to V8 check of the GDS, the
+four-state run and the scan shift simulation of every chain. The
+hand-off views built from the release database, and their completeness
+check passed (26 files); their IR report reads 2.40% on VDD and 2.06%
+on VSS at the workload's 167.2 mW.
 
 What is open
 ============
 
-The one open item stands in ``signoff/pending`` with its figure, its
-cause and the attempts made:
-
-- Router markers: 3 M3 spacing markers, each between a VSS via landing
-  of the grid and the M3 enclosure of a V2 on a scan-enable net
-  (``net45852``, ``net46052``, ``net46875``). The landings' M3 keep-outs
-  grow them by 12 nm, less than the 18 nm spacing; at these three access
-  points the router ended with the violation. The next fix is a keep-out
-  grown by the full spacing, which needs a new run from global routing on.
+Nothing is open: ``signoff/pending`` is empty.
 
 The banks' timing views are typical only and their power is an estimate
 (the model's power plus 3 mW each), so paths through the banks, the power
-and the IR drop are estimates.
+and the IR drop are estimates. The closure margins are small: setup
++3.8 ps at SS and hold +2.4 ps at FF. A chip-level flat timing may read
+hold inside the block a few picoseconds worse than the block alone, so
+the chip team should time the block's hold paths flat or keep margin at
+the top.
 
 Hand-off
 ========
@@ -82,9 +102,26 @@ On a machine with the tools that the README names::
    git clone <repository> amvr && cd amvr
    make signoff RECORD=1
 
-The build takes about 3 h 20 min of stage time on 15 cores with 47 GB of
-memory (detailed routing peaks at 28.4 GB), and the sign-off command with
-the project checks and the views about 2 h (the sign-off command alone 1 h 49 min at ``-j 6``) more.
+The flow takes about 5 h 14 min of stage time on 15 cores with 47 GB of
+memory (run 16; detailed routing, the routed repair and the patch take
+two thirds of it), and the sign-off step with the project checks and the
+views about 2 h 16 min more (the sign-off command alone 2 h 07 min at
+``-j 6``). The sign-off command needs about 18 GB of memory; do not run
+it beside detailed routing.
+
+Release 1.1
+===========
+
+Release 1.1 (commit "Release 1.1", 1844b42) came from run 12: the
+threshold-voltage trim on run 11's stages. Its sign-off verdict was
+SIGNOFF OPEN: every group passed but ``routing``, with 3 M3 spacing
+markers between VSS via landings and scan-enable nets; under the release
+bars it was SIGNOFF FAIL for that item. Run 13 grew the M3 keep-outs at
+the supply via landings from 12 to 20 nm, which removed the markers but
+left a hold miss on one scan link and slew misses at FF; runs 14 and 15
+added the patch stage (the overloaded clock leaf and net split, then
+every signal net routed again) and the trim's capture step, which closed
+them.
 
 Release 1.0
 ===========

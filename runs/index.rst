@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table
 gives the stage each reached and its main figures. For runs 02 to 04,
 timing is setup at SS with placement parasitics, read by OpenSTA on the
 placed database, and overflow is the global placer's final density
-overflow. For runs 06 to 12, timing is the sign-off command's worst slack at SS
+overflow. For runs 06 to 16, timing is the sign-off command's worst slack at SS
 (setup) and FF (hold; run 11: SS, its only corner with a miss) in ``func`` with extracted parasitics, overflow is
 the global router's, and DRC is the detailed router's remaining markers.
 Area is the standard-cell area after placement, banks excluded.
@@ -34,7 +34,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 13    3994cdd   GDS (trim)   +3.2      0          -0.3   0          0     28,418
 14    0fcd640   GDS (patch)  +6.9      0          +3.0   0          2,421 --
 15    0722317   GDS (patch)  +3.8      0          +2.4   0          0     --
-16    a71a087   GDS (patch)  --        --         --     0          0     --
+16    a71a087   GDS (patch)  +3.8      0          +2.4   0          0     28,419
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -54,11 +54,11 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``14_patch_run.rst``, ``15_patch_full_route.rst`` and
 ``16_rerun_new_machine.rst``. Run 16 is run 15's whole run again from an
 empty build folder, with the same stage inputs and the same figures at
-every stage; its DRC column is the patch's router markers, its sign-off
-command ran only on the groups that run 15 had not ended, before it was
-stopped, and without ``slack``, so it has no timing or area columns of
-its own (the trim's readings, setup 3.8 ps and hold 2.4 ps, are run
-15's). Run 15 is a whole
+every stage, and the run of release 1.2: its sign-off step, stopped
+once and then run whole on the kept build, ended in SIGNOFF PASS; its
+timing columns are the sign-off command's, its DRC column the sign-off
+routing check's router markers and its area the sign-off command's cell
+area. Run 15 is a whole
 run from an empty build folder whose patch routes every net again; its
 DRC column is the patch's router markers, and its sign-off run was
 stopped after 19 groups had passed, ``slack`` among them (its timing
@@ -73,7 +73,7 @@ grown to 20 nm; its trim was fixed and restarted three times in the same
 folder, and its area and DRC columns are read as run 11's are. Its
 sign-off figures are in ``13_signoff.csv``, written by the sign-off
 command with ``--record`` on run 13 and kept under that name, unedited,
-since ``signoff.csv`` stays release 1.1's. Run 12 is run 11's
+since ``signoff.csv`` stayed release 1.1's. Run 12 is run 11's
 stages with the threshold-voltage trim after the routed repair, and the
 run of release 1.1; its area and DRC columns are read as run 11's are. Run 11 is the release run of release 1.0: one ``make signoff
 RECORD=1`` from a clean checkout with the routed repair; its area is the
@@ -85,7 +85,7 @@ routed repair, and its area is the final check's cell area with taps. Runs 08 an
 area is not measured, since the project checks did not run on it, and
 run 09's is the final check's cell area with taps.
 ``signoff.csv`` holds the figures that the sign-off command wrote with
-``--record`` on run 12, unedited. ``routed.png`` is the GDS of run 09 (M2 to M7, drawn by
+``--record`` on run 16, unedited. ``routed.png`` is the GDS of run 09 (M2 to M7, drawn by
 ``scripts/gds_picture.py``). ``placed.png``
 is the placement of run 04
 and ``placed_run02.png`` that of run 02, both drawn by

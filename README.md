@@ -21,98 +21,43 @@ by `make picture`): the twelve north banks and the eight hash banks
 outlined by kind, the placed cells coloured by the unit that they serve,
 and the signal pins on their edges.
 
-The block is **not signed off**. Release 1.1 comes from run 12
-(`runs/12_trim_run.rst`, `doc/release.rst`): run 11's stages, from a clean
-checkout with an empty build folder, kept unchanged, and the new
-threshold-voltage trim of the routed database (`make trim`) with the
-finishing stage, the sign-off command, the project checks and the
-hand-off views after it. Its sign-off run ends in SIGNOFF OPEN: every check
-passes except `routing`, whose 3 router markers (M3 spacing between VSS
-via landings and three scan-enable nets) stand in `signoff/pending` with
-their cause and the attempts made. Setup and hold are met at SS, TT and
-FF in both modes, and the port-register skew is 33.3 ps at SS against
-50 ps. Under the release bars (`signoff run --release`, a run of its own on
-the same build after the record) the open item fails: SIGNOFF FAIL, 28
-groups passed, `routing` failed, and the figures agree with the record. The table gives each target of the specification
-against what was measured, with the run and commit that measured it.
+The block is **signed off**: release 1.2 (`doc/release.rst`) comes from
+run 16 (`runs/16_rerun_new_machine.rst`): `make signoff RECORD=1` in a
+clean checkout of a71a087 with an empty build folder, which built every
+stage, was stopped in its sign-off step and was started again on the
+kept build, where every stage's inputs were unchanged and only the
+sign-off step ran. Its sign-off run ends in **SIGNOFF PASS** (27 groups
+passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record`
+not applicable, and `lock`, since the clone had no lock folder beside
+it; the lock passed in a run of its own and in the release run), and the
+project checks and the hand-off views pass with it (`make signoff: 8
+passed, 0 failed`). Under the release bars (`signoff run signoff/amvr.toml --release`, a run of its own on the same build after the record, 2 h 27 min at `-j 8`) it is SIGNOFF PASS too: 29 groups passed, `lock` and `record` among them (the figures equal `runs/signoff.csv`). Nothing is open:
+`signoff/pending` is empty. The banks' timing views are typical only and
+their power is an estimate (their model's power plus 3 mW each), so paths
+through the banks, the power and the IR drop are estimates.
 
-Run 13 (`runs/13_keepout_run.rst`), a whole run after release 1.1 with
-the M3 keep-outs at the supply via landings grown from 12 to 20 nm, did
-not improve on it, so the table and `runs/signoff.csv` stay those of
-run 12. Its sign-off run passed `routing` (no router marker) but ended in
-SIGNOFF FAIL (24 groups passed, `clocks` and `electrical` failed,
-`slack` open): hold -0.275 ps at FF on one scan link and
-18 pins over the slew limit at FF (0.3288 ns against 0.32 ns, all on the
-loads of one buffer) are open, and so is a clock-pin slew of 76.0 ps at TT (60 ps allowed) at 12 of `u_ref_link`'s port registers; setup is +4.1 ps at SS. `signoff/pending`
-lists the open items with their figures.
-
-Run 14 (`runs/14_patch_run.rst`), a whole run from an empty build
-folder with a new patch stage after the routed repair and a capture step
-in the trim, did not reach a full sign-off run. The trim's capture step
-mended run 13's hold miss (the scan link read +2.98 ps), and the patch
-split the leaf and the net that broke the slew limits, but the router
-could not route the patch's changed nets alone (it stopped three times
-with DRT-1231 at scan pins of untouched flops), and its routing of every
-net in the same session ended with 2,421 markers. The patch now drops
-its edits in that case.
-On that database the sign-off command's `slack` and `electrical` groups
-pass (setup +6.9 ps at SS, hold +3.0 ps at FF, no pin over the slew
-limit); its `clocks` group did not end before the run was stopped, and a
-diagnostic session read 45.7 ps of clock-pin slew at TT at worst. Those
-figures are of a database with router markers, so the table stays run
-12's.
-
-Run 15 (`runs/15_patch_full_route.rst`) is a whole run from a clean
-checkout of 0722317 with an empty build folder, whose patch stage routes
-every signal net again after its splits instead of the changed nets
-alone. Its patch split the same port leaf and run 13's 87-load net and
-routed clean (0 markers), and the trim's capture step took the scan
-link to +2.4 ps of hold at its reading. The flow took 4 h 44 min to the
-final database. Of its sign-off run, the project checks (final
-database, M8 to V8, four-state run, scan shift of every chain) passed,
-and so did every sign-off group that ended in the 55 minutes before the
-run was stopped, 19 of them, `slack`, `electrical`, `drc` and `lvs`
-among them (setup +3.8 ps at SS, hold +2.4 ps at FF). `clocks`, `sdc`,
-`constrained`, `exceptions`, `routing`, `ir`, `goals`, `faults`,
-`levels`, `record` and the views did not end, so run 15 has no verdict
-yet, and the table stays run 12's. On run 14's build,
-the same patch also routed clean, and diagnostic sessions (not sign-off)
-read setup +6.9 ps at SS, hold +3.0 ps at FF, no slew miss at any
-corner and 45.7 ps of clock-pin slew at TT. `signoff/pending` is empty,
-since both of its items are mended on that database.
-
-Run 16 (`runs/16_rerun_new_machine.rst`) is run 15 again, from a clean
-checkout of a71a087 (the same stage inputs) with an empty build folder,
-since run 15's build folder was lost with its machine before its
-sign-off run ended. Every stage repeated run 15's figures: 9 markers
-after detailed routing, 2,184 cells in the routed repair and 0 markers
-after its routing, the same two patch splits and 0 markers, and the
-same trim (setup 3.8 ps and hold 2.4 ps at the trim's reading). The
-flow took 5 h 14 min. The sign-off groups that had not ended on run 15
-were then started on the final database with `--only` and stopped about
-30 minutes in: size, bench and placement passed, and clocks, sdc,
-constrained, exceptions, routing, power, ir, goals, faults and levels
-had not ended; no group failed. A
-whole `make signoff RECORD=1` on this build has not been made, so the
-block has no verdict from run 16 yet, and the table stays run 12's.
+The table gives each target of the specification against what run 16
+measured at a71a087, with sign-off's extracted parasitics. The earlier
+runs, and why each one was made, are in `runs/index.rst`.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack +3.7 ps at SS with extracted parasitics (sign-off), met at TT, FF and in `shift`; run 11, before the trim: -7.0 ps on 9 endpoints | run 12, 5bba818 | met |
-| Register clock 250 MHz | every `clk_reg` check of the sign-off run passes | run 12, 5bba818 | met |
-| Hold 8 ps at SS and FF | worst hold slack +9.4 ps at SS, +12.4 ps at TT and +4.2 ps at FF, in both modes (run 11: -0.87 ps at SS on one scan link) | run 12, 5bba818 | met |
-| Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF and met; 31,445 scan flops in 48 chains of 398 to 668 flops, each starting and ending beside its ports, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 12, 5bba818 | met |
-| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained`, `exceptions` and `clocks` pass on the layout; clock-pin slew 45.1 ps at TT against 60 ps (sign-off reads it at TT only); port-register skew 33.3 ps at SS against 50 ps after the trim (run 11: 70.4 ps, `u_ref_link` clocked late) | run 12, 5bba818 | met |
-| Starting utilization 48%, outline fixed at RTL freeze | die 562.777 by 143.934 um (81,002.7 um2, at most 81,003), set as coordinates and checked by `make check-floorplan`; the synthesized area fills 47.98% of its core | run 12, 5bba818 | met |
-| SLVT at most 28% of cells | 9.2% (17,588 of 191,577 cells) | run 12, 5bba818 | met |
-| Static IR drop at most 3% per rail | 2.41% (16.8 mV) on VDD and 2.09% (14.7 mV) on VSS with the workload's activity (167.2 mW), fed at the 206 M7 pin shapes of each net (sign-off `ir`); the hand-off IR report of `make views` reads 2.40% on VDD and 2.06% on VSS (averages 1.42% and 1.17%) | run 12, 5bba818 | met |
-| Grid straps at most 25% of M6 and M7 tracks | M6 23.5%, M7 24.8% | run 12, 5bba818 | met |
-| No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) nor in the hand-off GDS and abstract | run 12, 5bba818 | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack +3.8 ps at SS (sign-off `slack`), +156.3 ps at TT, +236.7 ps at FF; `shift` +745.8 ps at SS | run 16, a71a087 | met |
+| Register clock 250 MHz | every `clk_reg` check of the sign-off run passes; register port budgets met with 1,990 ps of setup slack at SS | run 16, a71a087 | met |
+| Hold 8 ps at SS and FF | worst hold slack +12.6 ps at SS, +8.5 ps at TT and +2.4 ps at FF, after the 8 ps hold uncertainty, in both modes | run 16, a71a087 | met |
+| Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF and met; 31,445 scan flops in 48 chains of 398 to 668 flops, each starting and ending beside its ports, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 16, a71a087 | met |
+| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained`, `exceptions` and `clocks` pass on the layout; worst port budget setup slack +6.0 ps (`ref` inputs, SS); clock-pin slew 44.9 ps at TT against 60 ps; port-register skew 36.4 ps at SS against 50 ps | run 16, a71a087 | met |
+| Starting utilization 48%, outline fixed at RTL freeze | die 562.777 by 143.934 um (81,002.7 um2, at most 81,003), set as coordinates and checked by `make check-floorplan`; the synthesized area fills 47.98% of its core | run 16, a71a087 | met |
+| SLVT at most 28% of cells | 9.2% (17,581 of 191,466 cells) | run 16, a71a087 | met |
+| Static IR drop at most 3% per rail | 2.41% (16.8 mV) on VDD and 2.09% (14.7 mV) on VSS with the workload's activity (167.2 mW), fed at the 206 M7 pin shapes of each net (sign-off `ir`); the hand-off IR report of `make views` reads 2.40% on VDD and 2.06% on VSS (averages 1.42% and 1.17%) | run 16, a71a087 | met |
+| Grid straps at most 25% of M6 and M7 tracks | M6 23.5%, M7 24.8% | run 16, a71a087 | met |
+| No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) nor in the hand-off GDS and abstract | run 16, a71a087 | met |
+| DRC and LVS clean | `drc` 0 violations of 258 rules, `lvs` 0 shorts and 0 opens, `routing` 0 router markers | run 16, a71a087 | met |
 | Slice cost accumulation in one cycle | one-cycle 36-bit accumulation, RTL assertion, every bench run and both netlists (`gatesim`) | bench, da0444f | met in RTL and netlists |
 | Slice decision at most 8 cycles after the last SATD | 8 cycles, RTL assertion; every bench run and both netlists | bench, da0444f | met in RTL and netlists |
-| Block interval (52 cycles at four engines) | 51.05 cycles | `test=workload`, da0444f | met |
-| CTU stream at most 64 cycles per block | 59.25 | `test=workload`, da0444f | met |
-| About 50,000 instances (ceiling 330,000, twice the corrected plan of about 165,000 at four engines) | 161,264 synthesized cells without buffers and ties (sign-off `size` passes) | run 12, 5bba818 | met |
+| Block interval (52 cycles at four engines) | 51.05 cycles (sign-off `goals`) | run 16, a71a087 | met |
+| CTU stream at most 64 cycles per block | 59.25 (sign-off `goals`) | run 16, a71a087 | met |
+| About 50,000 instances (ceiling 330,000, twice the corrected plan of about 165,000 at four engines) | 161,264 synthesized cells without buffers and ties (sign-off `size` passes) | run 16, a71a087 | met |
 
 ## RTL freeze
 
