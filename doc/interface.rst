@@ -22,9 +22,12 @@ ports and registers, so that the block can be verified from it alone.
 
 Every link is valid/ready. A beat transfers on a rising edge of
 ``clk_core`` where valid and ready are both high. Valid never waits for
-ready. Every input of the links and of the register port is registered
-at the port, and every output comes straight from a flip-flop. The table
-lists all ports.
+ready, and once raised it stays high, with its data unchanged, up to and
+including the edge of the transfer. Every input of the links and of the
+register port is registered at the port, except ``res_ready``, which
+decides at each edge whether the result link keeps its record or takes
+the next one (section 3.6). Every output comes straight from a
+flip-flop. The table lists all ports.
 
 ============== ===== ====== ========== ==========================================
 Port           Dir   Width  Clock      Function
@@ -312,12 +315,12 @@ the accumulators are zero and ``int_assumed`` is 0.
 
 Every block gives one block record, in descriptor order. The block that
 carries ``slice_end`` is followed at once by a slice-end record. Unused bits
-are 0. Because ``res_ready`` is registered at the port, the unit learns of
-a transfer one cycle late. It therefore offers a record for one cycle
-(``res_valid`` high), lowers ``res_valid`` for the next cycle, and offers
-the same record again if it was not taken. The link carries at most one
-record every two cycles, and the receiver must not expect ``res_valid``
-to stay high until a transfer.
+are 0. A record is offered with ``res_valid`` high and stays offered, with
+``res_data`` unchanged, until a rising edge where ``res_ready`` is high too.
+The receiver may hold ``res_ready`` low for any number of cycles, and it
+may wait for ``res_valid`` before it raises ``res_ready``. A record that is
+ready is offered in the cycle after the previous transfer, so the link
+can carry one record every cycle.
 
 Block record (kind 0):
 

@@ -57,9 +57,9 @@ module amvr_link_out #(
   logic [CREDIT_W-1:0] used;
   logic                out_valid_q;
   logic [94:0]         out_data_q;
-  logic                ready_q;
-  logic                offered;
-  logic                again;
+  logic                free;
+  logic                block_ready;
+  logic                slice_ready;
   logic                load;
   logic                load_block;
   logic                load_slice;
@@ -163,37 +163,34 @@ module amvr_link_out #(
   // Output register
   // --------------------------------------------------------------------------
 
-  // res_ready is registered at the pin, so whether an offer was taken is
-  // known one cycle after it. Valid drops after every offer and rises again
-  // with the same record when that offer was not taken, which also means
-  // a record leaves at most every second cycle.
-  always_ff @(posedge clk) begin
-    ready_q <= res_ready;
-  end
-
-  assign again      = offered & ~ready_q;
-  assign load_slice = ~out_valid_q & ~again & slice_next & slice_decided;
-  assign load_block = ~out_valid_q & ~again & ~slice_next & (block_count != '0);
-  assign load       = load_slice | load_block;
+  // A record stays offered, res_valid high and res_data unchanged, until
+  // a rising edge where res_ready is high too. res_ready therefore decides
+  // the output register's next state at the edge of the transfer: the
+  // register is free when it is empty or its record leaves at this edge,
+  // and a free register takes the next record at once. res_ready reaches
+  // only the few gates after free; which record is next (block_ready,
+  // slice_ready) comes from registers alone.
+  assign block_ready = ~slice_next & (block_count != '0);
+  assign slice_ready = slice_next & slice_decided;
+  assign free        = ~out_valid_q | res_ready;
+  assign load_slice  = free & slice_ready;
+  assign load_block  = free & block_ready;
+  assign load        = load_slice | load_block;
 
   // The valid flop drives the pin and is reset one cycle ahead of the logic
   always_ff @(posedge clk) begin
     if (!port_rst_n) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= load | again;
+      out_valid_q <= load | ~free;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offered    <= 1'b0;
       slice_next <= 1'b0;
-    end else begin
-      offered <= out_valid_q;
-      if (load) begin
-        slice_next <= load_block & slice_follows[read_pointer];
-      end
+    end else if (load) begin
+      slice_next <= load_block & slice_follows[read_pointer];
     end
   end
 
@@ -220,12 +217,15 @@ module amvr_link_out #(
   // The checks start once the reset has held for two edges. Before that any
   // register may hold any value, and a random start of the synchronizer can
   // give a one-edge pulse first.
-  logic reset_seen;
-  logic checking;
+  logic        reset_seen;
+  logic        checking;
+  logic        held;
+  logic [95:0] held_data;
 
   initial begin
     reset_seen = 1'b0;
     checking   = 1'b0;
+    held       = 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -248,6 +248,14 @@ module amvr_link_out #(
     if (checking && !rst_n) begin
       assert (!res_valid);
     end
+    // A record that was offered and not taken stays offered, unchanged.
+    // Shown to fail in the stalls, slices and starve bench runs on the
+    // former output register, which lowered res_valid after each offer.
+    if (checking && rst_n && port_rst_n && held) begin
+      assert (res_valid && res_data == held_data);
+    end
+    held      <= res_valid & ~res_ready;
+    held_data <= res_data;
   end
 
 endmodule

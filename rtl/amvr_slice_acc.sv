@@ -157,4 +157,49 @@ module amvr_slice_acc (
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Each block is accumulated in the cycle that brings it: on the edge
+  // after a blk_valid edge, every sum holds its value before that edge
+  // plus the block's contribution, or the contribution alone when the
+  // block starts a slice. The checks start once the reset has held for
+  // two edges, as the other units' checks do. Shown to fail in 10 of the
+  // 16 bench runs on a copy whose u_cost_q_low adder takes cost_q[3] as
+  // its carry in.
+  logic        reset_seen;
+  logic        checking;
+  logic        was_block;
+  logic [35:0] cost_int_want;
+  logic [35:0] cost_q_want;
+  logic [19:0] hits_want;
+  logic [19:0] blocks_want;
+  logic [31:0] total_want;
+  logic [31:0] clamps_want;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+    was_block  = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    reset_seen <= ~rst_n;
+    if (reset_seen && !rst_n) begin
+      checking <= 1'b1;
+    end
+    if (checking && rst_n && was_block) begin
+      assert (cost_int == cost_int_want && cost_q == cost_q_want && hits == hits_want &&
+              blocks == blocks_want && total_blocks == total_want && clamps == clamps_want);
+    end
+    was_block     <= blk_valid & rst_n;
+    cost_int_want <= (slice_start ? 36'd0 : cost_int) + 36'(int_satd);
+    cost_q_want   <= (slice_start ? 36'd0 : cost_q) + 36'(q_satd);
+    hits_want     <= (slice_start ? 20'd0 : hits) + 20'(hit);
+    blocks_want   <= (slice_start ? 20'd0 : blocks) + 20'd1;
+    total_want    <= total_blocks + 32'd1;
+    clamps_want   <= clamps + 32'(clamped);
+  end
+
 endmodule
