@@ -197,8 +197,9 @@ limits), which the sign-off routing check holds the layout to.
 
 Both clocks enter at the west end and are asynchronous to each other.
 Each crossing between them inside the block is a four-phase handshake
-(design specification, section 2.3), and the chip needs no relation
-between the two. The table gives the periods of the two timed modes.
+(design specification, section 2.3). Either clock may run slower than
+its nominal frequency, provided that ``clk_core`` stays faster than
+``clk_reg``. The table gives the periods of the two timed modes.
 
 =========== ========== ========== ============================================
 Clock       func       shift      Domain
@@ -465,8 +466,8 @@ the flat netlist, not the models.
 Two kinds of figure in the views are estimates. The bank
 (``fakeram_256x64``) has a typical timing view only, which every corner
 uses, so every path through a bank at SS and FF is an estimate, and the
-constraints derate the banks by 10% instead of 5%. The bank model carries
-no power, so the IR report counts 3 mW for each bank, the specification's
+constraints derate the banks by 10% instead of 5%. The IR report counts
+the bank model's own power and 3 mW for each bank, the specification's
 figure, and the drop rests on that estimate. The power of the cells is
 that of the workload run at the typical corner.
 

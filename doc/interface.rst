@@ -152,11 +152,11 @@ update is accepted at once. Each update serves exactly the blocks of the
 next CTU, that is the blocks up to and including the next ``ctu_last``.
 A block does not start until the update for its CTU is complete. Data
 beats that would overwrite samples still needed are held off with
-``ref_ready`` low:
+``ref_ready`` low, once the link's two-beat input buffer is full:
 
 - the first half of a slide overwrites window columns -32 to -1 and is
-  accepted once the block with z-order index 47 of the current CTU, or its
-  ``ctu_last`` block if that comes first, has read its region;
+  accepted once every block of the current CTU with z-order index below
+  48 has read its region;
 - the second half of a slide and every beat of a full window are accepted
   once the current CTU's ``ctu_last`` block has read its region.
 
@@ -365,7 +365,11 @@ handshake. The master raises ``reg_req`` with ``reg_write``, ``reg_addr``
 and ``reg_wdata`` stable, and holds them until ``reg_ack`` rises. For a
 read, ``reg_rdata`` is valid while ``reg_ack`` is high. The master then
 lowers ``reg_req``, and the unit lowers ``reg_ack`` before it accepts the
-next request. Unmapped addresses read 0 and ignore writes.
+next request. Unmapped addresses read 0 and ignore writes. A read, or a
+write other than ``COMMIT`` and ``SNAPSHOT``, is acknowledged on the
+second rising ``clk_reg`` edge that samples ``reg_req`` high (the third
+when the request is raised in the first cycle after a register reset
+ends).
 
 4.2 Register map
 ----------------
@@ -429,15 +433,26 @@ otherwise to the next one. Which of the two happens is free when the
 commit and the descriptor meet, and every slice is decided with one whole
 committed set.
 
-The core keeps the pending set and, for the slice whose ``slice_start``
-has been accepted but whose first block has not been accumulated yet, the
-set that this slice took. A newer copy replaces an unclaimed pending set.
-A ``COMMIT`` write while a set is so claimed is acknowledged once that
-slice's first block has been accumulated, so it can wait as long as the
-result link is held off. A ``COMMIT`` write while the core logic is
-in reset is acknowledged at once, and the reload delivers the set.
+The first ``slice_start`` accepted after a copy claims the copied set
+until that slice's first block has been accumulated. A copy (a
+``COMMIT`` or a reload) is taken, and a ``COMMIT`` acknowledged, at once
+when no set is claimed. A newer copy replaces an unclaimed pending set.
+While a set is claimed, the copy waits until the claiming slice's first
+block has been accumulated. That block needs every block accepted ahead
+of it, its own window update and pixels, and room on the result link.
+The reference and pixel links must therefore never wait for a
+``COMMIT``'s acknowledge. A ``COMMIT`` write while the core logic is in
+reset is acknowledged at once, and the reload delivers the set.
 ``STATUS[1]`` is 1 from the write of ``COMMIT``, or from the start of
 either reset, until the core has taken the copy.
+
+A ``COMMIT`` or ``SNAPSHOT`` while the core logic is in reset is
+acknowledged on the third rising ``clk_reg`` edge that samples ``reg_req``
+high (the fourth when the request is raised in the first cycle after a
+register reset ends). The register side sees a core reset by the second
+``clk_reg`` edge after the core logic enters it. After a core reset,
+``desc_ready`` rises within 4 ``clk_reg`` and 4 ``clk_core`` cycles of the
+reset's end.
 
 After either reset ends the committed set is copied to the core again
 (the reload). After ``rst_core_n`` the reload sets both the pending and the
@@ -503,7 +518,9 @@ reload copies the reset values to the core (section 4.3).
 5.3 Minimum lengths
 -------------------
 
-Both clocks must run during either reset. The minimum lengths cover the
+Either clock may run slower than its nominal frequency, provided that
+``clk_core`` stays faster than ``clk_reg``. Both clocks must run during
+either reset. The minimum lengths cover the
 synchronizers, the forced-open clock gates, the deepest pipeline, and the
 other domain's synchronizer and handshake return.
 
@@ -581,5 +598,8 @@ block record of the slice
 
 N is the parameter ``SATD_ENGINES`` of ``amvr`` (4 to 8), which is 4 in
 the delivered design. The block interval is the mean interval between
-block records over at least 48 consecutive blocks of one CTU, with
-pixels and window loaded ahead and ``res_ready`` high.
+block records over any 48 consecutive blocks of one CTU, with pixels and
+window loaded ahead and ``res_ready`` high. The CTU stream interval is
+the mean interval between block records over three consecutive CTUs
+after the first, each after a slide, with every link at full rate and
+``res_ready`` high.

@@ -93,7 +93,8 @@ asserted, so that gated registers see the reset edges. The register
 port's snapshot, capture and read-data registers have no reset value, and
 their gates stay closed in reset, because the capture belongs to the
 other clock domain and may only be sampled under the synchronized
-acknowledge.
+acknowledge. They read as 0 from a register reset until the next
+``SNAPSHOT`` that the running core answers.
 
 2.3 Crossings
 -------------
