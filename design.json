@@ -69,8 +69,8 @@
       "+test=hash",
       "+test=slices",
       "+test=window",
-      "+test=regmap",
-      "+test=starve +seed=2"
+      "+test=regmap +receiver=echo",
+      "+test=starve +seed=2 +receiver=toggle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -58,6 +58,10 @@ module amvr_tb;
   localparam int HANDSHAKE_COMMIT   = 0;
   localparam int HANDSHAKE_SNAPSHOT = 1;
 
+  localparam int RECEIVER_PROFILE = 0;
+  localparam int RECEIVER_ECHO    = 1;
+  localparam int RECEIVER_TOGGLE  = 2;
+
   // register map
   localparam logic [7:0] REG_ID         = 8'h00;
   localparam logic [7:0] REG_STATUS     = 8'h01;
@@ -156,6 +160,8 @@ module amvr_tb;
   bit          monitors_on = 1'b0;
   bit          print_figures = 1'b0;
   int          stall_profile = 0;
+  int          receiver = RECEIVER_PROFILE;
+  string       receiver_name;
   bit          forced_stalls = 1'b0;
   bit          starved = 1'b0;
   bit          desc_held = 1'b0;
@@ -248,7 +254,7 @@ module amvr_tb;
   function automatic void fail(string text);
     errors++;
     if (errors <= 25) begin
-      $display("ERROR %0t ns [%s] %s", $realtime, test_name, text);
+      $display("ERROR %0.1f ns [%s] %s", $realtime, test_name, text);
     end
   endfunction
 
@@ -560,15 +566,26 @@ module amvr_tb;
   // Result link
   // ==========================================================================
 
-  int     result_gap = 0;
-  longint last_transfer_cycle = -10;
+  int          result_gap = 0;
+  bit          result_held = 1'b0;
+  logic [95:0] result_held_data;
 
   always @(posedge clk_core) begin
-    if (res_valid && res_ready && monitors_on) begin
-      if (core_cycle == last_transfer_cycle + 1) begin
-        fail("result link sent records on two consecutive cycles");
+    // An offered record must hold until it is taken. A core reset may
+    // withdraw it, so an edge with rst_core_n low neither arms nor runs this.
+    if (result_held && rst_core_n && monitors_on) begin
+      if (!res_valid) begin
+        fail($sformatf("segment %0d record %0d: res_valid fell before the record was taken", segment,
+                       expect_pos));
+      end else if (res_data != result_held_data) begin
+        fail($sformatf("segment %0d record %0d: res_data changed from 0x%024h to 0x%024h before the record was taken",
+                       segment, expect_pos, result_held_data, res_data));
       end
-      last_transfer_cycle = core_cycle;
+    end
+    result_held = res_valid && !res_ready && rst_core_n;
+    result_held_data = res_data;
+
+    if (res_valid && res_ready && monitors_on) begin
       check_record(res_data);
     end
     if (slice_end_due) begin
@@ -582,7 +599,13 @@ module amvr_tb;
         slice_end_due = 1'b0;
       end
     end
-    if ((stall_profile & 2) != 0) begin
+
+    // A receiver named by +receiver= overrides the stall profile
+    if (receiver == RECEIVER_ECHO) begin
+      res_ready <= res_valid;
+    end else if (receiver == RECEIVER_TOGGLE) begin
+      res_ready <= !res_ready;
+    end else if ((stall_profile & 2) != 0) begin
       if (result_gap > 0) begin
         result_gap--;
         res_ready <= 1'b0;
@@ -1514,7 +1537,7 @@ module amvr_tb;
     end else begin
       // printed even past the error limit, so that the verdict can be cited
       errors++;
-      $display("ERROR %0t ns [%s] CHECK %s failed (%s)", $realtime, test_name, check_name(id), detail);
+      $display("ERROR %0.1f ns [%s] CHECK %s failed (%s)", $realtime, test_name, check_name(id), detail);
     end
   endtask
 
@@ -1699,6 +1722,20 @@ module amvr_tb;
     starved = (test_name == "starve");
     stall_profile = forced_stalls ? 3 : starved ? 4 : 0;
 
+    // result receiver
+    if ($value$plusargs("receiver=%s", receiver_name)) begin
+      case (receiver_name)
+        "echo":   receiver = RECEIVER_ECHO;
+        "toggle": receiver = RECEIVER_TOGGLE;
+        default: begin
+          $display("ERROR unknown receiver %s", receiver_name);
+          $display("BENCH FAIL");
+          $finish;
+        end
+      endcase
+      res_ready = 1'b0;
+    end
+
     image[0] = '0;
     path = {"tests/cases/", case_name, ".hex"};
     $readmemh(path, image);
@@ -1720,6 +1757,7 @@ module amvr_tb;
     for (int r = 0; r < 4; r++) held_value[r] = set_values[0][r];
     $display("NOTE test %s, case %s: %0d segments, %0d events, clk_core %0.3f ns", test_name, case_name,
              segment_count, event_count, core_period);
+    if (receiver != RECEIVER_PROFILE) $display("NOTE result receiver %s", receiver_name);
 
     fork
       begin
