@@ -453,8 +453,10 @@ the delay of that buffer into the net of the pin. The arcs carry no
 on-chip variation, since ``write_timing_model`` leaves the derates of the
 SDC out, and the derates of the chip apply to them as to any cell.
 ``scan_en`` and ``test_mode`` have no arcs, because the functional SDC
-holds them at 0. No arc passes through a bank, because every input is
-registered at the port and every output comes from a flip-flop. The
+holds them at 0. No arc passes through a bank, because every input but
+``res_ready`` is registered at the port, ``res_ready`` reaches only the
+result link's output register and record buffer, and every output comes
+from a flip-flop. The
 reports read the SDC as it is, clock drivers included.
 
 The mode SDCs source ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, so
@@ -498,7 +500,12 @@ Ports                   Clock     Input max  Input min  Output max Output min
 ======================= ========= ========== ========== ========== ==========
 
 The specification gives no budget for ``res_ready``, so it takes the
-strictest input budget, 500 ps. In the shift mode every port but the
+strictest input budget, 500 ps. ``res_ready`` is the one input that is
+not registered at the port: it decides at the edge of a transfer whether
+the result link's output register keeps its record or loads the next
+one, so its 500 ps leave the rest of the cycle to a few gates, the
+output register's clock-gate enable and the record buffer's pointers. In
+the shift mode every port but the
 clocks, the resets, ``scan_en`` and ``test_mode`` has 2.0 ns in and out on
 its own clock (``constraints/amvr_shift.sdc``). The port budgets section
 of each timing report gives the budgets as read, by interface, with the
