@@ -208,10 +208,20 @@ specification and the design. The table gives them in the same form.
      - run 01 and later synthesis counts; ``test=workload``; sign-off
        ``size`` and ``bench`` (run 16)
    * - L7
-     - Registering ``res_ready`` at the port means the unit learns of a
-       transfer one cycle late, so a record held high for two cycles
-       would be sent twice.
-     - medium
-     - A record is offered for one cycle at a time and offered again if
-       not taken; the link carries at most one record every two cycles.
-     - every run: the bench fails on two records in consecutive cycles
+     - The plan registers every input at the port. For ``res_ready`` the
+       unit then learns of a transfer one cycle late, so a record held
+       high for two cycles is sent twice, and a record offered for one
+       cycle at a time lowers ``res_valid`` before its transfer, which
+       hangs a receiver whose ``res_ready`` follows ``res_valid`` a cycle
+       late.
+     - high
+     - ``res_ready`` is the one input not registered at the port. It
+       decides the output register's next state at the edge of the
+       transfer: a record stays offered until it is taken, and the next
+       one is loaded at that edge. Its path (15 endpoints) takes the
+       500 ps input budget. Run 17's routed repair reads +8.0 ps on it at
+       SS with the kit's extraction; no sign-off run has read it yet.
+     - every run: the bench's check that an offered record holds until
+       it is taken, and the RTL assertion in ``amvr_link_out``;
+       ``test=regmap +receiver=echo`` and ``test=starve +receiver=toggle``;
+       run 17 for the timing

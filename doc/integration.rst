@@ -19,6 +19,13 @@ specification*). ``make views`` writes the hand-off views of the final
 database into ``build/views/`` (section 7). Each figure below names the
 run that measured it, and the figures of the final run are in its views.
 
+The figures below are of run 16, the signed-off layout of release 1.2.
+The result link was repaired after it (interface specification, section
+3.6), and the repaired RTL's layout, run 17, is not signed off. The
+repair keeps the ports, the outline, the pins, the grid, the clocks and
+the resets. It makes ``res_ready`` the one input that is not registered
+at the port (section 8) and leaves 31,443 scan flops in the 48 chains.
+
 1 Outline and pins
 ==================
 

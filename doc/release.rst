@@ -74,7 +74,21 @@ on VSS at the workload's 167.2 mW.
 What is open
 ============
 
-Nothing is open: ``signoff/pending`` is empty.
+Release 1.2's result link breaks the valid/ready rule. Because it
+registered ``res_ready`` at the port, it lowered ``res_valid`` for a
+cycle after every offer and offered the record again if it had not been
+taken. A receiver whose ``res_ready`` follows ``res_valid`` a cycle late
+then never takes a record, and the unit stops accepting descriptors
+after ten blocks, and a receiver that takes a beat every other cycle can
+fall into the same pattern. Every receiver that keeps ``res_ready`` high
+until a record arrives, as the bench's did, is served. The RTL is
+repaired after this release (the interface specification, sections 1.1
+and 3.6, gives the repaired link), and the repaired RTL has no signed-off
+layout yet (README). A chip that integrates release 1.2 must raise
+``res_ready`` as soon as it can take a record, without waiting for
+``res_valid``, and keep it high until a record is taken.
+
+Apart from that, ``signoff/pending`` was empty for this release.
 
 The banks' timing views are typical only and their power is an estimate
 (the model's power plus 3 mW each), so paths through the banks, the power

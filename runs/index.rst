@@ -35,6 +35,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 14    0fcd640   GDS (patch)  +6.9      0          +3.0   0          2,421 --
 15    0722317   GDS (patch)  +3.8      0          +2.4   0          0     --
 16    a71a087   GDS (patch)  +3.8      0          +2.4   0          0     28,419
+17    061df1c   GDS (trim)   +5.4      0          +4.7   0          6     --
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -51,8 +52,13 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``07_balanced_tree.rst``, ``08_routed_repair.rst``,
 ``09_clock_reset_repair.rst``, ``10_reset_and_scan_order.rst``,
 ``11_release_run.rst``, ``12_trim_run.rst``, ``13_keepout_run.rst``,
-``14_patch_run.rst``, ``15_patch_full_route.rst`` and
-``16_rerun_new_machine.rst``. Run 16 is run 15's whole run again from an
+``14_patch_run.rst``, ``15_patch_full_route.rst``,
+``16_rerun_new_machine.rst`` and ``17_result_link_repair.rst``. Run 17 is
+the repaired result link's whole run from an empty build folder; the
+sign-off command did not run on it, so its timing columns are the trim's
+reading with the kit's extraction rules, its DRC column the routed
+repair's router markers (the patch was dropped), and it has no area of
+its own. Run 16 is run 15's whole run again from an
 empty build folder, with the same stage inputs and the same figures at
 every stage, and the run of release 1.2: its sign-off step, stopped
 once and then run whole on the kept build, ended in SIGNOFF PASS; its

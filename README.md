@@ -21,24 +21,35 @@ by `make picture`): the twelve north banks and the eight hash banks
 outlined by kind, the placed cells coloured by the unit that they serve,
 and the signal pins on their edges.
 
-The block is **signed off**: release 1.2 (`doc/release.rst`) comes from
-run 16 (`runs/16_rerun_new_machine.rst`): `make signoff RECORD=1` in a
-clean checkout of a71a087 with an empty build folder, which built every
-stage, was stopped in its sign-off step and was started again on the
-kept build, where every stage's inputs were unchanged and only the
-sign-off step ran. Its sign-off run ends in **SIGNOFF PASS** (27 groups
-passed; `frozen`, `antenna`, `rebuilt`, `levels`, `faults` and `record`
-not applicable, and `lock`, since the clone had no lock folder beside
-it; the lock passed in a run of its own and in the release run), and the
-project checks and the hand-off views pass with it (`make signoff: 8
-passed, 0 failed`). Under the release bars (`signoff run signoff/amvr.toml --release`, a run of its own on the same build after the record, 2 h 27 min at `-j 8`) it is SIGNOFF PASS too: 29 groups passed, `lock` and `record` among them (the figures equal `runs/signoff.csv`). Nothing is open:
-`signoff/pending` is empty. The banks' timing views are typical only and
+The RTL is **not signed off**. Its result link was repaired after
+release 1.2 (061df1c): `res_valid` now stays high, with `res_data`
+unchanged, until `res_ready` takes the record, so `res_ready` is the one
+input not registered at the port (interface specification, sections 1.1
+and 3.6). Run 17 (`runs/17_result_link_repair.rst`) built the repaired
+RTL from an empty build folder with the flow unchanged, to the final
+database. At the trim's reading with the kit's extraction rules it meets
+timing (setup +5.4 ps at SS, hold +4.7 ps at FF, `res_ready` paths
++8.0 ps), but 6 router markers remain on M3 between VSS and two
+scan-enable nets, and the sign-off command has not run on it.
+`signoff/pending` lists this as a row of the project's own.
+
+Release 1.2 (`doc/release.rst`) is the last signed-off layout, run 16
+(`runs/16_rerun_new_machine.rst`): `make signoff RECORD=1` in a clean
+checkout of a71a087 with an empty build folder, whose sign-off run ended
+in **SIGNOFF PASS** (27 groups passed; `lock` not applicable in the clone
+and passed apart) with every project check passing, and SIGNOFF PASS
+under the release bars (29 groups). It has the former result link, which
+lowers `res_valid` after every offer and hangs a receiver whose
+`res_ready` follows `res_valid`; the release note gives the rule that a
+chip using it must keep. The banks' timing views are typical only and
 their power is an estimate (their model's power plus 3 mW each), so paths
 through the banks, the power and the IR drop are estimates.
 
 The table gives each target of the specification against what run 16
-measured at a71a087, with sign-off's extracted parasitics. The earlier
-runs, and why each one was made, are in `runs/index.rst`.
+measured at a71a087 (release 1.2), with sign-off's extracted parasitics,
+except the rows of the slice accumulation and decision, which refer to
+the current RTL. The earlier runs, and why each one was made, are in
+`runs/index.rst`.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
@@ -53,8 +64,8 @@ runs, and why each one was made, are in `runs/index.rst`.
 | Grid straps at most 25% of M6 and M7 tracks | M6 23.5%, M7 24.8% | run 16, a71a087 | met |
 | No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) nor in the hand-off GDS and abstract | run 16, a71a087 | met |
 | DRC and LVS clean | `drc` 0 violations of 258 rules, `lvs` 0 shorts and 0 opens, `routing` 0 router markers | run 16, a71a087 | met |
-| Slice cost accumulation in one cycle | one-cycle 36-bit accumulation, RTL assertion, every bench run and both netlists (`gatesim`) | bench, da0444f | met in RTL and netlists |
-| Slice decision at most 8 cycles after the last SATD | 8 cycles, RTL assertion; every bench run and both netlists | bench, da0444f | met in RTL and netlists |
+| Slice cost accumulation in one cycle | one-cycle 36-bit accumulation: an RTL assertion in `amvr_slice_acc` checks, on the edge after every block, that each sum equals its previous value plus the block's contribution, or the contribution alone at a slice start (every bench run; it fails in 10 of the 16 runs on a copy with a wrong carry into `cost_q`); the netlists (`gatesim`) run the same bench, without the assertion | bench, d6890e9 | met in RTL |
+| Slice decision at most 8 cycles after the last SATD | 8 cycles: an RTL assertion in `amvr_decide` (every bench run), and the bench's own check that the slice-end record follows the slice's last block record within 7 cycles with `res_ready` high (RTL, and both netlists of run 16 in `gatesim`) | bench, d6890e9; gatesim, run 16 | met in RTL |
 | Block interval (52 cycles at four engines) | 51.05 cycles (sign-off `goals`) | run 16, a71a087 | met |
 | CTU stream at most 64 cycles per block | 59.25 (sign-off `goals`) | run 16, a71a087 | met |
 | About 50,000 instances (ceiling 330,000, twice the corrected plan of about 165,000 at four engines) | 161,264 synthesized cells without buffers and ties (sign-off `size` passes) | run 16, a71a087 | met |
