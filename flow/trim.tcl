@@ -1,8 +1,8 @@
 # ============================================================================
 # trim.tcl -- threshold-voltage trim of the routed and repaired database
 # ============================================================================
-# Run by make trim through the flow's run target, on the patched database
-# (5_4_patch.odb, flow/patch.tcl). It swaps cells only for their twins of another
+# Run by make trim through the flow's run target, on the mended database
+# (5_4_mend.odb, flow/mend.tcl). It swaps cells only for their twins of another
 # threshold voltage, whose pins and outline are the same (eco_same_shapes
 # below checks each one), so no cell moves and no wire changes, and the
 # routed database stays as the router left it.
@@ -27,7 +27,7 @@
 # rules, and with the flow's constraints, whose scan enable is free, so
 # that shift paths are timed too. The typical corner is not loaded.
 
-# Two sessions, TRIM_PHASE setup (steps 1 and 2, on 5_4_patch.odb, written
+# Two sessions, TRIM_PHASE setup (steps 1 and 2, on 5_4_mend.odb, written
 # as 5_5_trim_setup.odb) and hold (steps 3 and 4, on that, written as
 # 5_route.odb, which the finishing stage takes on). In one
 # session, the timer's incremental state after many swaps went wrong on
@@ -43,7 +43,7 @@ if {$trim_phase ni {setup hold}} { error "trim: TRIM_PHASE is '$trim_phase', not
 set trim_swapped_list $::env(RESULTS_DIR)/5_5_trim_setup.swaps
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design [expr {$trim_phase eq "setup" ? "5_4_patch.odb" : "5_5_trim_setup.odb"}] 5_1_grt.sdc
+load_design [expr {$trim_phase eq "setup" ? "5_4_mend.odb" : "5_5_trim_setup.odb"}] 5_1_grt.sdc
 source $::env(AMVR_ROOT)/flow/eco_clock.tcl
 
 set block [ord::get_db_block]
