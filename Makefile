@@ -116,11 +116,12 @@ patch: eco
 	$(call stage,patch,cat $(STAMPS)/eco flow/trim_extract.tcl flow/patch.tcl flow/eco_clock.tcl flow/supply_keepout.tcl,$(RESULTS)/5_4_patch.odb,set -o pipefail; ODB=$(RESULTS)/5_4_eco.odb SPEF=$(RESULTS)/5_4_patch.spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(LOGS)/5_4_patch_extract.log && $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/patch.tcl RUN_LOG_NAME_STEM=5_4_patch)
 
 # Cells whose M2 pins reach a supply via landing at a marker of the last
-# routing are moved clear of it and their nets routed again; every net is
-# routed again in a second session if routing the changed nets alone
-# stops or leaves a marker (flow/mend.tcl)
+# routing are moved clear of it, nets over a slew limit are split and port
+# registers clocked far from their mean get delay buffers or another leaf;
+# then every net is routed again in a second session (flow/mend.tcl,
+# flow/mend_clock.tcl)
 mend: patch
-	$(call stage,mend,cat $(STAMPS)/patch flow/mend.tcl flow/supply_keepout.tcl,$(RESULTS)/5_4_mend.odb,rm -f $(RESULTS)/5_4_mend.odb $(RESULTS)/5_4_mend_placed.odb && MEND_PHASE=first $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/mend.tcl RUN_LOG_NAME_STEM=5_4_mend && { [ -f $(RESULTS)/5_4_mend.odb ] || MEND_PHASE=all $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/mend.tcl RUN_LOG_NAME_STEM=5_4_mend_all; } && [ -f $(RESULTS)/5_4_mend.odb ])
+	$(call stage,mend,cat $(STAMPS)/patch flow/trim_extract.tcl flow/mend.tcl flow/mend_clock.tcl flow/eco_clock.tcl flow/supply_keepout.tcl,$(RESULTS)/5_4_mend.odb,set -o pipefail; rm -f $(RESULTS)/5_4_mend.odb $(RESULTS)/5_4_mend_placed.odb && ODB=$(RESULTS)/5_4_patch.odb SPEF=$(RESULTS)/5_4_mend.spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(LOGS)/5_4_mend_extract.log && MEND_PHASE=first $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/mend.tcl RUN_LOG_NAME_STEM=5_4_mend && { [ -f $(RESULTS)/5_4_mend.odb ] || MEND_PHASE=all $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/mend.tcl RUN_LOG_NAME_STEM=5_4_mend_all; } && [ -f $(RESULTS)/5_4_mend.odb ])
 
 trim: mend
 	$(call stage,trim,cat $(STAMPS)/mend flow/trim_extract.tcl flow/trim.tcl flow/eco_clock.tcl,$(RESULTS)/5_route.odb,set -o pipefail; ODB=$(RESULTS)/5_4_mend.odb SPEF=$(RESULTS)/5_5_trim.spef PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules $(OPENROAD) flow/trim_extract.tcl 2>&1 | tee $(LOGS)/5_5_trim_extract.log && TRIM_PHASE=setup $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=5_5_trim && TRIM_PHASE=hold $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/trim.tcl RUN_LOG_NAME_STEM=5_5_trim_hold)

@@ -17,13 +17,22 @@
 # the nearest free place on the rows around it where none of its M2 pins
 # does, and the nets on the moved cells are routed again.
 #
-# MEND_PHASE first: choose and move the cells, route their nets again
-#   globally (5_4_mend_placed.odb), then detailed routing of those nets
-#   alone with every other wire kept.
-# MEND_PHASE all: run when the first phase's routing stopped or left a
-#   marker; every signal wire of 5_4_mend_placed.odb goes and the router
-#   lays all nets again along the kept guides, as the routed repair does
-#   (flow/eco.tcl), in a session of its own.
+# The same session mends the clock items that sign-off judges on the
+# routed tree and that the patch leaves when it is dropped: clock leaves
+# and data nets over a slew limit, and port registers clocked far from
+# their mean (flow/mend_clock.tcl).
+#
+# MEND_PHASE first: the moves and the clock edits, timed on the kit's
+#   extraction of 5_4_patch.odb (5_4_mend.spef), legalized around every
+#   cell that was there, with new global routes for the changed nets
+#   (5_4_mend_placed.odb); with nothing to mend, 5_4_patch.odb goes on as
+#   5_4_mend.odb.
+# MEND_PHASE all: in a session of its own, every signal wire goes and the
+#   router lays all nets again along the kept guides, as the routed repair
+#   does (flow/eco.tcl). Routing the changed nets alone, with every other
+#   wire kept, stopped after its second pass with DRT-1231 (no access
+#   point) at the D pin of a flop that the mend had not touched, on run
+#   17's database, as it had on the patch's databases of runs 13 and 14.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set mend_phase $::env(MEND_PHASE)
@@ -107,13 +116,15 @@ if {[mend_same_file $results/5_4_patch.odb $results/5_4_eco.odb]} {
 set markers [mend_markers $source_report]
 puts "mend: [llength $markers] markers in [file tail $source_report]"
 
-if {![llength $markers]} {
-    puts "mend: no marker; 5_4_patch.odb goes on unchanged as 5_4_mend.odb"
-    file copy -force $results/5_4_patch.odb $results/5_4_mend.odb
-    exit 0
-}
-
 load_design 5_4_patch.odb 5_1_grt.sdc
+set spef $results/5_4_mend.spef
+if {![file exists $spef]} { error "mend: no extraction $spef" }
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+set ::clock_tree_built 1
+source $::env(AMVR_ROOT)/constraints/amvr_flow.sdc
+source $::env(AMVR_ROOT)/flow/eco_clock.tcl
+source $::env(AMVR_ROOT)/flow/mend_clock.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 proc dbu {um} { return [expr {round($um * $::dbu)}] }
@@ -253,6 +264,14 @@ if {$landing_markers && ![dict size $movers]} { error "mend: markers at supply l
 # ----------------------------------------------------------------------------
 remove_fillers
 
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
 set_routing_layers -signal M2-M7
 set_routing_layers -clock  M4-M7
 set_global_routing_layer_adjustment M2    0.50
@@ -260,124 +279,142 @@ set_global_routing_layer_adjustment M3    0.30
 set_global_routing_layer_adjustment M4-M7 0.25
 global_route -start_incremental
 
-# Occupied spans of the rows within reach of the cells to move, by the
-# row's y
-# The search looks 12 um and 4 rows away, and 30 um and 10 rows if that
-# finds no place
-set window_x [dbu 30.0]
-set window_rows 10
-set rows [dict create]
-foreach row [$block getRows] {
-    lassign [$row getOrigin] rx ry
-    set rh [[$row getSite] getHeight]
-    set wanted 0
-    dict for {name inst} $movers {
-        lassign [$inst getLocation] ix iy
-        if {abs($ry - $iy) <= $window_rows * $rh} { set wanted 1 }
-    }
-    if {$wanted} { dict set rows $ry [list $rx [$row getSpacing] [$row getSiteCount] [$row getOrient] $rh] }
-}
-set row_low  [tcl::mathfunc::min {*}[dict keys $rows]]
-set row_high [tcl::mathfunc::max {*}[lmap ry [dict keys $rows] { expr {$ry + [lindex [dict get $rows $ry] 4]} }]]
-set taken [dict create]
-proc mend_take {box name} {
-    if {[$box yMax] <= $::row_low || [$box yMin] >= $::row_high} return
-    dict for {ry row} $::rows {
-        set rh [lindex $row 4]
-        if {[$box yMin] < $ry + $rh && [$box yMax] > $ry} {
-            dict lappend ::taken $ry [list [$box xMin] [$box xMax] $name]
-        }
-    }
-}
-foreach inst [$block getInsts] { mend_take [$inst getBBox] [$inst getName] }
-foreach blockage [$block getBlockages] { mend_take [$blockage getBBox] blockage }
-
-proc mend_free {ry x0 x1 self} {
-    if {![dict exists $::taken $ry]} { return 1 }
-    foreach span [dict get $::taken $ry] {
-        lassign $span s0 s1 name
-        if {$name eq $self} continue
-        if {$x0 < $s1 && $x1 > $s0} { return 0 }
-    }
-    return 1
-}
-
 set changed_nets [dict create]
-dict for {name inst} $movers {
-    set master [$inst getMaster]
-    set w [$master getWidth]
-    set h [$master getHeight]
-    lassign [$inst getLocation] ix iy
-    set best {}
-    foreach {search_rows search_x} [list 4 [dbu 12.0] $window_rows $window_x] {
-        set best_cost {}
-        foreach ry [lsort -integer [dict keys $rows]] {
-            lassign [dict get $rows $ry] rx step count orient rh
-            if {abs($ry - $iy) > $search_rows * $rh || $rh != $h} continue
-            set first [expr {max(0, int(ceil(double($ix - $search_x - $rx) / $step)))}]
-            set last  [expr {min($count - $w / $step, int(floor(double($ix + $search_x - $rx) / $step)))}]
-            for {set k $first} {$k <= $last} {incr k} {
-                set x [expr {$rx + $k * $step}]
-                set cost [expr {abs($x - $ix) + abs($ry - $iy)}]
-                if {$best_cost ne "" && $cost >= $best_cost} continue
-                if {![mend_free $ry $x [expr {$x + $w}] $name]} continue
-                if {[mend_at_risk $master $orient $x $ry]} continue
-                set best [list $x $ry $orient]
-                set best_cost $cost
+if {[dict size $movers]} {
+    # Occupied spans of the rows within reach of the cells to move, by the
+    # row's y
+    # The search looks 12 um and 4 rows away, and 30 um and 10 rows if that
+    # finds no place
+    set window_x [dbu 30.0]
+    set window_rows 10
+    set rows [dict create]
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] rx ry
+        set rh [[$row getSite] getHeight]
+        set wanted 0
+        dict for {name inst} $movers {
+            lassign [$inst getLocation] ix iy
+            if {abs($ry - $iy) <= $window_rows * $rh} { set wanted 1 }
+        }
+        if {$wanted} { dict set rows $ry [list $rx [$row getSpacing] [$row getSiteCount] [$row getOrient] $rh] }
+    }
+    set row_low  [tcl::mathfunc::min {*}[dict keys $rows]]
+    set row_high [tcl::mathfunc::max {*}[lmap ry [dict keys $rows] { expr {$ry + [lindex [dict get $rows $ry] 4]} }]]
+    set taken [dict create]
+    proc mend_take {box name} {
+        if {[$box yMax] <= $::row_low || [$box yMin] >= $::row_high} return
+        dict for {ry row} $::rows {
+            set rh [lindex $row 4]
+            if {[$box yMin] < $ry + $rh && [$box yMax] > $ry} {
+                dict lappend ::taken $ry [list [$box xMin] [$box xMax] $name]
             }
         }
-        if {[llength $best]} break
     }
-    if {![llength $best]} { error "mend: no free place clear of the landings within 30 um and $window_rows rows of $name" }
-    lassign $best x y orient
-    puts [format "mend: %s (%s) moved from %.3f %.3f %s to %.3f %.3f %s" $name [$master getName] \
-        [expr {double($ix) / $dbu}] [expr {double($iy) / $dbu}] [$inst getOrient] \
-        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
-    # The spans that it leaves and takes
-    foreach ry [dict keys $taken] {
-        dict set taken $ry [lsearch -all -inline -not -index 2 [dict get $taken $ry] $name]
+    foreach inst [$block getInsts] { mend_take [$inst getBBox] [$inst getName] }
+    foreach blockage [$block getBlockages] { mend_take [$blockage getBBox] blockage }
+
+    proc mend_free {ry x0 x1 self} {
+        if {![dict exists $::taken $ry]} { return 1 }
+        foreach span [dict get $::taken $ry] {
+            lassign $span s0 s1 name
+            if {$name eq $self} continue
+            if {$x0 < $s1 && $x1 > $s0} { return 0 }
+        }
+        return 1
     }
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    dict lappend taken $y [list $x [expr {$x + $w}] $name]
+
+    dict for {name inst} $movers {
+        set master [$inst getMaster]
+        set w [$master getWidth]
+        set h [$master getHeight]
+        lassign [$inst getLocation] ix iy
+        set best {}
+        foreach {search_rows search_x} [list 4 [dbu 12.0] $window_rows $window_x] {
+            set best_cost {}
+            foreach ry [lsort -integer [dict keys $rows]] {
+                lassign [dict get $rows $ry] rx step count orient rh
+                if {abs($ry - $iy) > $search_rows * $rh || $rh != $h} continue
+                set first [expr {max(0, int(ceil(double($ix - $search_x - $rx) / $step)))}]
+                set last  [expr {min($count - $w / $step, int(floor(double($ix + $search_x - $rx) / $step)))}]
+                for {set k $first} {$k <= $last} {incr k} {
+                    set x [expr {$rx + $k * $step}]
+                    set cost [expr {abs($x - $ix) + abs($ry - $iy)}]
+                    if {$best_cost ne "" && $cost >= $best_cost} continue
+                    if {![mend_free $ry $x [expr {$x + $w}] $name]} continue
+                    if {[mend_at_risk $master $orient $x $ry]} continue
+                    set best [list $x $ry $orient]
+                    set best_cost $cost
+                }
+            }
+            if {[llength $best]} break
+        }
+        if {![llength $best]} { error "mend: no free place clear of the landings within 30 um and $window_rows rows of $name" }
+        lassign $best x y orient
+        puts [format "mend: %s (%s) moved from %.3f %.3f %s to %.3f %.3f %s" $name [$master getName] \
+            [expr {double($ix) / $dbu}] [expr {double($iy) / $dbu}] [$inst getOrient] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $orient]
+        # The spans that it leaves and takes
+        foreach ry [dict keys $taken] {
+            dict set taken $ry [lsearch -all -inline -not -index 2 [dict get $taken $ry] $name]
+        }
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        dict lappend taken $y [list $x [expr {$x + $w}] $name]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Clock edits
+# ----------------------------------------------------------------------------
+set splits [mend_split 60.0 300.0]
+lassign [mend_port_clocks {clk_core clk_reg} 38.0] delays leaf_moves
+puts "mend: $splits nets split, $delays clock delay buffers, $leaf_moves port registers moved to another leaf"
+
+if {![dict size $movers] && !$splits && !$delays && !$leaf_moves} {
+    puts "mend: nothing to mend; 5_4_patch.odb goes on unchanged as 5_4_mend.odb"
+    file copy -force $results/5_4_patch.odb $results/5_4_mend.odb
+    exit 0
+}
+
+# Every cell that was there keeps its place (the moved ones theirs, which
+# are free and on the sites); the new ones are legalized around them
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+if {[catch {detailed_placement} message]} {
+    puts "mend: detailed_placement in the default window failed ($message); wider search"
+    detailed_placement -max_displacement {200 100}
+}
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { dict set changed_nets [$net getName] $net }
     }
 }
-check_placement -verbose
-
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]]} {
+        dict set changed_nets $name $net
+    }
+}
 dict for {name net} $changed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-puts "mend: [dict size $movers] cells moved; [dict size $changed_nets] nets to route again: [lsort [dict keys $changed_nets]]"
+puts "mend: [dict size $movers] cells moved; [dict size $changed_nets] nets with new global routes"
 orfs_write_db $results/5_4_mend_placed.odb
-
-# ----------------------------------------------------------------------------
-# Detailed routing of the changed nets, every other wire kept
-# ----------------------------------------------------------------------------
-source $::env(AMVR_ROOT)/flow/supply_keepout.tcl
-amvr_keepout_add
-file delete -force $reports/5_4_mend_drc.rpt
-set routed 0
-if {[catch {detailed_route -output_drc $reports/5_4_mend_drc.rpt \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-    puts "mend: the router stopped: $message"
-} else {
-    set routed 1
-}
-amvr_keepout_remove
-if {$routed} {
-    set left [llength [mend_markers $reports/5_4_mend_drc.rpt]]
-    puts "mend: the routing of the changed nets ended with $left markers"
-    if {$left} { set routed 0 }
-}
-if {!$routed} {
-    puts "mend: every net is routed again in a session of its own (MEND_PHASE all)"
-    exit 0
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-orfs_write_db $results/5_4_mend.odb
