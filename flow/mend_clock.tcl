@@ -169,19 +169,21 @@ proc mend_split {clock_limit data_limit} {
 }
 
 # Every register on a path from a data input or to an output, as sign-off
-# counts them: the clock pins of the registers in the input's fan-out and
-# in the output's fan-in, through any number of gates
+# counts them: the endpoints of the timed paths from each input, and the
+# startpoints of those to each output (up to 1,000 each)
 proc mend_port_registers {} {
     set found [dict create]
     foreach port [all_inputs] {
         if {[get_full_name $port] in {clk_core clk_reg scan_en test_mode}} continue
-        foreach pin [all_fanout -from $port -endpoints_only -flat] {
+        foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
             if {[$pin is_top_level_port]} continue
             dict set found [get_full_name [$pin instance]] [$pin instance]
         }
     }
     foreach port [all_outputs] {
-        foreach pin [all_fanin -to $port -startpoints_only -flat] {
+        foreach path [find_timing_paths -to $port -path_delay max -group_path_count 1000 -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+            set pin [get_property $path startpoint]
             if {[$pin is_top_level_port]} continue
             dict set found [get_full_name [$pin instance]] [$pin instance]
         }
