@@ -197,6 +197,19 @@ proc mend_port_registers {} {
     return $registers
 }
 
+# The cell that gates a clock net: up through buffers to the first driver
+# that is not one (a clock gate), or the port's net name
+proc mend_clock_source {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [eco_clock_driver $net]
+        if {$driver eq ""} { return "net [$net getName]" }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return "cell [$driver getName]" }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    error "mend: no clock source within 64 buffers"
+}
+
 # Arrivals of the port registers of each clock at both corners, and their
 # means
 proc mend_port_arrivals {registers clocks} {
@@ -222,8 +235,8 @@ proc mend_port_arrivals {registers clocks} {
 
 # Port registers more than the tolerance from their clock's mean at either
 # corner: an early one gets delay buffers on its clock pin (up to three
-# BUFx4), a late one moves to the leaf of another clock buffer within 25 um
-# whose output arrives nearer the mean.
+# BUFx4), a late one moves to the leaf of another clock buffer within 25 um,
+# behind the same clock gate, whose output arrives nearer the mean.
 proc mend_port_clocks {clocks tolerance} {
     set block [ord::get_db_block]
     set registers [mend_port_registers]
@@ -248,7 +261,7 @@ proc mend_port_clocks {clocks tolerance} {
         if {![string match BUF* [[$driver getMaster] getName]]} continue
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
-        dict set leaves $name [list $net $driver $out [llength [$net getITerms]]]
+        dict set leaves $name [list $net $driver $out [llength [$net getITerms]] [mend_clock_source $net]]
     }
     dict for {clock rows} $table {
         lassign [dict get $means $clock] mean_slow mean_fast
@@ -283,11 +296,14 @@ proc mend_port_clocks {clocks tolerance} {
             } elseif {$late > $tolerance} {
                 lassign [$inst getLocation] x y
                 set current [$iterm getNet]
+                set source [mend_clock_source $current]
                 set best ""
                 set best_distance ""
                 dict for {name leaf} $leaves {
-                    lassign $leaf net driver out fanout
-                    if {$net eq $current || $fanout > 24} continue
+                    lassign $leaf net driver out fanout leaf_source
+                    # Only a leaf behind the same clock gate carries the
+                    # same clock
+                    if {$net eq $current || $fanout > 24 || $leaf_source ne $source || $source eq ""} continue
                     lassign [$driver getLocation] dx dy
                     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
                     if {$distance > 25000} continue
@@ -307,7 +323,7 @@ proc mend_port_clocks {clocks tolerance} {
                         $clock [get_full_name $pin] $slow $fast]
                     continue
                 }
-                lassign $best net driver out fanout
+                lassign $best net driver out fanout leaf_source
                 $iterm disconnect
                 $iterm connect $net
                 incr moved
