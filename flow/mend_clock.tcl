@@ -236,7 +236,8 @@ proc mend_port_arrivals {registers clocks} {
 # Port registers more than the tolerance from their clock's mean at either
 # corner: an early one gets delay buffers on its clock pin (up to three
 # BUFx4), a late one moves to the leaf of another clock buffer within 25 um,
-# behind the same clock gate, whose output arrives nearer the mean.
+# behind the same clock gate, whose output arrives nearer the mean, or,
+# with no such leaf, gets a twin of its own leaf buffer beside it.
 proc mend_port_clocks {clocks tolerance} {
     set block [ord::get_db_block]
     set registers [mend_port_registers]
@@ -303,7 +304,7 @@ proc mend_port_clocks {clocks tolerance} {
                     lassign $leaf net driver out fanout leaf_source
                     # Only a leaf behind the same clock gate carries the
                     # same clock
-                    if {$net eq $current || $fanout > 24 || $leaf_source ne $source || $source eq ""} continue
+                    if {$net eq $current || $fanout > 32 || $leaf_source ne $source || $source eq ""} continue
                     lassign [$driver getLocation] dx dy
                     set distance [expr {abs($dx - $x) + abs($dy - $y)}]
                     if {$distance > 25000} continue
@@ -319,8 +320,29 @@ proc mend_port_clocks {clocks tolerance} {
                     }
                 }
                 if {$best eq ""} {
-                    puts [format "mend: %s port register %s late, %.1f and %.1f ps (slow, fast); no leaf within 25 um nearer the mean" \
-                        $clock [get_full_name $pin] $slow $fast]
+                    # A twin of its leaf buffer, on that buffer's input
+                    # net, at the register, drives it alone
+                    set driver [eco_clock_driver $current]
+                    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                        puts [format "mend: %s port register %s late, %.1f and %.1f ps (slow, fast); no leaf nearer the mean and no buffer driver; left as it is" \
+                            $clock [get_full_name $pin] $slow $fast]
+                        continue
+                    }
+                    set name mend_port_leaf_$moved
+                    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+                    set twin_net [odb::dbNet_create $block ${name}_net]
+                    $twin_net setSigType CLOCK
+                    $twin setLocation $x $y
+                    $twin setPlacementStatus PLACED
+                    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+                    [$twin findITerm Y] connect $twin_net
+                    $iterm disconnect
+                    $iterm connect $twin_net
+                    incr moved
+                    sta::worst_slack_cmd max
+                    puts [format "mend: %s port register %s late, %.1f and %.1f ps (slow, fast); no leaf nearer the mean, so a twin of %s (%s) drives it alone, now %.1f and %.1f ps" \
+                        $clock [get_full_name $pin] $slow $fast [$driver getName] [[$driver getMaster] getName] \
+                        [mend_arrival $pin $clock slow] [mend_arrival $pin $clock fast]]
                     continue
                 }
                 lassign $best net driver out fanout leaf_source
