@@ -248,9 +248,9 @@ module amvr_link_out #(
     if (checking && !rst_n) begin
       assert (!res_valid);
     end
-    // A record that was offered and not taken stays offered, unchanged.
-    // Shown to fail in the stalls, slices and starve bench runs on the
-    // former output register, which lowered res_valid after each offer.
+    // A record that was offered and not taken stays offered, unchanged:
+    // res_valid stays high and res_data keeps its value until the edge
+    // where res_ready takes it.
     if (checking && rst_n && port_rst_n && held) begin
       assert (res_valid && res_data == held_data);
     end

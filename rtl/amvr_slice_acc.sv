@@ -165,9 +165,9 @@ module amvr_slice_acc (
   // after a blk_valid edge, every sum holds its value before that edge
   // plus the block's contribution, or the contribution alone when the
   // block starts a slice. The checks start once the reset has held for
-  // two edges, as the other units' checks do. Shown to fail in 10 of the
-  // 16 bench runs on a copy whose u_cost_q_low adder takes cost_q[3] as
-  // its carry in.
+  // two edges, as the other units' checks do. A carry lost or taken
+  // wrongly between the halves of a split adder breaks the sum on the
+  // edge that brings the block.
   logic        reset_seen;
   logic        checking;
   logic        was_block;
