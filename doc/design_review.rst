@@ -220,7 +220,8 @@ specification and the design. The table gives them in the same form.
        transfer: a record stays offered until it is taken, and the next
        one is loaded at that edge. Its path (15 endpoints) takes the
        500 ps input budget. Run 17's routed repair reads +8.0 ps on it at
-       SS with the kit's extraction; no sign-off run has read it yet.
+       SS with the kit's extraction; no sign-off run has read it yet
+       (run 18's sign-off run was stopped before it ended).
      - every run: the bench's check that an offered record holds until
        it is taken, and the RTL assertion in ``amvr_link_out``;
        ``test=regmap +receiver=echo`` and ``test=starve +receiver=toggle``;

@@ -21,7 +21,7 @@ run that measured it, and the figures of the final run are in its views.
 
 The figures below are of run 16, the signed-off layout of release 1.2.
 The result link was repaired after it (interface specification, section
-3.6), and the repaired RTL's layout, run 17, is not signed off. The
+3.6), and the repaired RTL's layouts, runs 17 and 18, are not signed off. The
 repair keeps the ports, the outline, the pins, the grid, the clocks and
 the resets. It makes ``res_ready`` the one input that is not registered
 at the port (section 8) and leaves 31,443 scan flops in the 48 chains.

@@ -36,6 +36,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 15    0722317   GDS (patch)  +3.8      0          +2.4   0          0     --
 16    a71a087   GDS (patch)  +3.8      0          +2.4   0          0     28,419
 17    061df1c   GDS (trim)   +5.4      0          +4.7   0          6     --
+18    d7e0b0d   GDS (trim)   +3.8      0          +4.3   0          0     --
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -53,7 +54,7 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``09_clock_reset_repair.rst``, ``10_reset_and_scan_order.rst``,
 ``11_release_run.rst``, ``12_trim_run.rst``, ``13_keepout_run.rst``,
 ``14_patch_run.rst``, ``15_patch_full_route.rst``,
-``16_rerun_new_machine.rst`` and ``17_result_link_repair.rst``. Run 17 is
+``16_rerun_new_machine.rst``, ``17_result_link_repair.rst`` and ``18_mend_run.rst``. Run 18 is run 17's build continued through the mend stage, the trim and the finishing stage; its timing columns are the trim's readings with the kit's extraction (not sign-off), and its DRC column the mend's routing. Run 17 is
 the repaired result link's whole run from an empty build folder; the
 sign-off command did not run on it, so its timing columns are the trim's
 reading with the kit's extraction rules, its DRC column the routed

@@ -26,11 +26,20 @@ release 1.2 (061df1c): `res_valid` now stays high, with `res_data`
 unchanged, until `res_ready` takes the record, so `res_ready` is the one
 input not registered at the port (interface specification, sections 1.1
 and 3.6). Run 17 (`runs/17_result_link_repair.rst`) built the repaired
-RTL from an empty build folder with the flow unchanged, to the final
-database. At the trim's reading with the kit's extraction rules it meets
-timing (setup +5.4 ps at SS, hold +4.7 ps at FF, `res_ready` paths
-+8.0 ps), but 6 router markers remain on M3 between VSS and two
-scan-enable nets, and the sign-off command has not run on it.
+RTL from an empty build folder to the final database; it left 6 router
+markers at M3 supply via landings, and the sign-off command, run on its
+final database for the `clocks` group alone, found 10 port registers
+more than 50 ps early at SS, one late at TT and FF, and 33 clock pins
+over 60 ps of slew at TT. Run 18 (`runs/18_mend_run.rst`) continued that
+build through the new mend stage (`make mend`), which moves the flops
+whose SE pins reach a landing at a marker, splits slow leaves and nets,
+and delays or re-leafs port registers far from their clock's mean, then
+routes every net again: 0 markers, and at the trim's reading with the
+kit's extraction setup +3.8 ps at SS and hold +4.3 ps at FF. The trim
+left one pin, `mend_split_9/A`, at 323.6 ps against the 320 ps slew
+limit, so the sign-off run was stopped before it ended, and the
+sign-off command has not judged run 18. The trim now takes such a
+driver up to two steps faster; that change has not run.
 `signoff/pending` lists this as a row of the project's own.
 
 Release 1.2 (`doc/release.rst`) is the last signed-off layout, run 16
