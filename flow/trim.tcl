@@ -19,8 +19,8 @@
 #     among them, move one threshold voltage slower, unless a setup path
 #     through the cell then falls under the setup margin; an endpoint left
 #     under the margin then tries its capturing flop one step slower.
-#  4. Slew: the driver of a net with a pin over the slew limit one step
-#     faster.
+#  4. Slew: the driver of a net with a pin over the slew limit up to two
+#     steps faster.
 #
 # Timing is read at both corners of the flow (slow and fast) on the
 # extraction that flow/trim_extract.tcl writes beforehand with the kit's
@@ -450,8 +450,10 @@ for {set round 0} {$trim_phase eq "hold" && $round < 5} {incr round} {
     }
     set round_swaps {}
     foreach inst [dict values $drivers] {
-        if {[dict exists $no_stronger [$inst getName]]} continue
-        dict set no_stronger [$inst getName] 1
+        # Two steps at most for each driver: on run 18, one step took the
+        # driver of mend_split_9's input net from 374.2 to 323.6 ps
+        if {[dict exists $no_stronger [$inst getName]] && [dict get $no_stronger [$inst getName]] >= 2} continue
+        dict incr no_stronger [$inst getName]
         set twin [trim_twin [$inst getMaster] 1]
         if {$twin eq ""} continue
         lappend round_swaps [list $inst [[$inst getMaster] getName]]

@@ -85,7 +85,7 @@ review or a failing test, given in its commit message.
 | `make resize`, `cts`, `grt`, `route` | repair, clock tree, global and detailed routing |
 | `make final` | fill, final database, netlist, SPEF and GDS, from `make trim` (`ECO=0`: from detailed routing) |
 | `make eco` | clock leaf and port-register fixes, slew, setup and hold repair on the routed database, then detailed routing of all nets again along the kept global-route guides (`flow/eco.tcl`, `flow/eco_clock.tcl`) |
-| `make trim` | threshold-voltage trim of the repaired database: a faster clock branch for port registers clocked late, then setup and hold, each by swapping cells for their twins of another threshold voltage, which keep every pin, place and wire (`flow/trim.tcl`, one session for setup and one for hold, each reading after a full update of the timer, timed on the extraction of `flow/trim_extract.tcl` with the kit's rules); an endpoint still under the hold margin tries its capturing flop one step slower, and the driver of a net over the slew limit goes one step faster |
+| `make trim` | threshold-voltage trim of the repaired database: a faster clock branch for port registers clocked late, then setup and hold, each by swapping cells for their twins of another threshold voltage, which keep every pin, place and wire (`flow/trim.tcl`, one session for setup and one for hold, each reading after a full update of the timer, timed on the extraction of `flow/trim_extract.tcl` with the kit's rules); an endpoint still under the hold margin tries its capturing flop one step slower, and the driver of a net over the slew limit goes up to two steps faster |
 | `make patch` | on the routed repair's result, extracted with the kit's rules: each clock leaf with a register clock pin over 60 ps of slew at SS and each buffer-driven net with a pin over 300 ps has its loads cut into groups along their box (8 registers or 30 loads), each group but the nearest with a twin of the driver at its centre; the changed nets get new global routes and every signal net is then routed again along the kept guides, as in `make eco` (`flow/patch.tcl`); if the router stops or leaves a marker, the patch is dropped and the routed repair's database goes on unchanged; the trim takes the result |
 | `make views` | hand-off views: abstract LEF, a Liberty model per corner, netlist, SDC of each mode, SPEF (extracted with the kit's rules, as sign-off extracts), GDS, timing reports of both modes at SS, TT and FF, and the static drop with a drop map (needs the power file of a whole sign-off run) |
 | `make picture` | the floorplan picture of the final database (`build/floorplan.png`) |
