@@ -203,10 +203,10 @@ specification and the design. The table gives them in the same form.
        datapath was cut (loop-free planner, shared plane sets, lighter
        engine). The limits were set at RTL freeze for four engines: at
        most 330,000 cells (twice the corrected plan of about 165,000) and
-       52 cycles a block. Run 16's sign-off passes both (161,264 cells,
+       52 cycles a block. Run 19's sign-off passes both (161,034 cells,
        51.05 cycles a block).
      - run 01 and later synthesis counts; ``test=workload``; sign-off
-       ``size`` and ``bench`` (run 16)
+       ``size`` and ``bench`` (run 19)
    * - L7
      - The plan registers every input at the port. For ``res_ready`` the
        unit then learns of a transfer one cycle late, so a record held
@@ -219,10 +219,14 @@ specification and the design. The table gives them in the same form.
        decides the output register's next state at the edge of the
        transfer: a record stays offered until it is taken, and the next
        one is loaded at that edge. Its path (15 endpoints) takes the
-       500 ps input budget. Run 17's routed repair reads +8.0 ps on it at
-       SS with the kit's extraction; no sign-off run has read it yet
-       (run 18's sign-off run was stopped before it ended).
+       500 ps input budget. Run 19's sign-off (``slack``, release 1.3)
+       gives its worst setup slack as +18.8 ps at SS, at the output
+       register's clock-gate enable, +135.2 ps at TT and +200.3 ps at
+       FF, where it is the block's worst setup path; its worst hold slack
+       is +19.8 ps at FF.
      - every run: the bench's check that an offered record holds until
        it is taken, and the RTL assertion in ``amvr_link_out``;
        ``test=regmap +receiver=echo`` and ``test=starve +receiver=toggle``;
-       run 17 for the timing
+       sign-off ``gatesim``, which runs both of these tests among its 12
+       on run 19's synthesized and final netlists; run 19's sign-off
+       ``slack`` for the timing

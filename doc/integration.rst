@@ -19,12 +19,12 @@ specification*). ``make views`` writes the hand-off views of the final
 database into ``build/views/`` (section 7). Each figure below names the
 run that measured it, and the figures of the final run are in its views.
 
-The figures below are of run 16, the signed-off layout of release 1.2.
-The result link was repaired after it (interface specification, section
-3.6), and the repaired RTL's layouts, runs 17 and 18, are not signed off. The
-repair keeps the ports, the outline, the pins, the grid, the clocks and
-the resets. It makes ``res_ready`` the one input that is not registered
-at the port (section 8) and leaves 31,443 scan flops in the 48 chains.
+The figures below are of run 19, the signed-off layout of release 1.3,
+which has the repaired result link (interface specification, section
+3.6). Against release 1.2 (run 16) it keeps the ports, the outline, the
+pins, the grid, the clocks and the resets; ``res_ready`` is the one input
+that is not registered at the port (section 8), and the chains hold
+31,443 scan flops.
 
 1 Outline and pins
 ==================
@@ -117,28 +117,28 @@ drops about four times as much.
 --------------------
 
 The table gives the load at the workload, as the sign-off command
-measured it on run 16 at the typical corner (0.70 V). Each bank counts
+measured it on run 19 at the typical corner (0.70 V). Each bank counts
 with the power of its typical model plus 3 mW, as the specification
 sets, so the bank share is an estimate.
 
 ================================ ==========================================
-Quantity                         Run 16
+Quantity                         Run 19
 ================================ ==========================================
-power, cells and banks           167.2 mW
+power, cells and banks           166.5 mW
 of which the 20 banks            116.6 mW (56.6 mW from the model, 60 mW
                                  added)
-current in each rail             239 mA
+current in each rail             238 mA
 current per feed point, mean     1.16 mA (206 feed points of each net)
-static drop, VDD                 2.41% (16.8 mV)
-static drop, VSS                 2.09% (14.7 mV)
+static drop, VDD                 2.35% (16.5 mV)
+static drop, VSS                 2.12% (14.9 mV)
 ================================ ==========================================
 
 The current is not spread evenly over the feed points, and no figure per
 point is reported. The drop holds with every feed point at the supply.
 In the chip the drop of the chip grid up to the feed points adds to that
 of the block, so the specification's 3% per rail must be shared between
-the two levels. At run 16's figures the block takes 2.41% of it on VDD,
-which leaves 0.59% (4.1 mV) for the chip grid. ``build/views/ir/ir.rpt``
+the two levels. At run 19's figures the block takes 2.35% of it on VDD,
+which leaves 0.65% (4.5 mV) for the chip grid. ``build/views/ir/ir.rpt``
 gives the worst and average drop of the final run at its workload power,
 and ``build/views/ir/drop_map_VDD.csv`` and ``drop_map_VSS.csv`` give the
 worst drop in each 5.44 um tile. The report feeds each net over the
@@ -223,21 +223,24 @@ rising edge at the registers.
 =========== ======= ============ ==============================================
 Clock       Corner  Insertion    Measured
 =========== ======= ============ ==============================================
-clk_core    SS      805.0 ps     run 16, sign-off, extracted parasitics
-clk_core    TT      604.0 ps     run 16, sign-off, extracted parasitics
-clk_core    FF      490.2 ps     run 16, sign-off, extracted parasitics
-clk_reg     SS      268.2 ps     run 16, sign-off, extracted parasitics
-clk_reg     TT      193.8 ps     run 16, sign-off, extracted parasitics
-clk_reg     FF      152.8 ps     run 16, sign-off, extracted parasitics
+clk_core    SS      701.1 ps     run 19, sign-off, extracted parasitics
+clk_core    TT      525.8 ps     run 19, sign-off, extracted parasitics
+clk_core    FF      426.6 ps     run 19, sign-off, extracted parasitics
+clk_reg     SS      228.6 ps     run 19, sign-off, extracted parasitics
+clk_reg     TT      164.5 ps     run 19, sign-off, extracted parasitics
+clk_reg     FF      128.6 ps     run 19, sign-off, extracted parasitics
 =========== ======= ============ ==============================================
 
-On run 16 the registers of ``clk_core`` are clocked from 669.8 to
-920.0 ps at SS and the banks from 696.5 to 843.6 ps (hand-off timing
-report, func, SS); ``clk_reg``'s registers from 236.7 to 295.3 ps. The
-routed repair added delay buffers at six early port registers, the
-patch split one port-register clock leaf of ``u_ref_link``, and the
-trim moved the two clock buffers above ``u_ref_link``'s port registers
-to SLVT. The insertion delays of the final run at
+On run 19 the registers of ``clk_core`` are clocked from 602.6 to
+824.7 ps at SS and the banks from 596.2 to 782.2 ps (hand-off timing
+report, func, SS); ``clk_reg``'s registers from 204.0 to 257.0 ps. The
+routed repair delayed one early port register of the result link and
+split two clock leaves; the mend stage gave 11 early port registers of
+the result link 18 delay buffers, gave ``u_hash.read_issued[0]`` a twin
+of its leaf buffer of its own, and split a port-register leaf of
+``u_pix_link`` and two leaves of the result link's gated totals clock;
+the trim moved the two clock buffers above ``u_pix_link``'s latest port
+registers to SLVT. The insertion delays of the final run at
 SS, TT and FF come from its views. Each report
 ``build/views/timing/MODE_CORNER.rpt`` gives, for each clock, the mean
 arrival at the registers, the earliest and latest arrival at the
@@ -252,10 +255,12 @@ the block.
 The sign-off command requires every register on a port path to be
 clocked within 5% of the period from its clock's mean arrival (50 ps for
 ``clk_core``) at every corner, and every clock pin to have at most 60 ps
-of slew at the typical corner. On run 16 both hold at every corner
-(``clocks`` passes): the port registers are within 36.4 ps of the mean
-at SS (26.5 ps at TT, 24.6 ps at FF), and clock-pin slew is 44.9 ps at
-TT at worst. On run 11 the
+of slew at the typical corner. On run 19 both hold at every corner
+(``clocks`` passes): the 365 port registers of ``clk_core`` are within
+38.3 ps of the mean at SS (40.9 ps at TT, 42.3 ps at FF, each at
+``u_hash.read_issued[0]``), those of ``clk_reg`` within 7.6 ps, and
+clock-pin slew is 57.0 ps at TT at worst (``u_res_link.slice_totals[78]``).
+On run 11 the
 ``u_ref_link`` port registers were clocked up to 70.4 ps after the mean;
 the trim sped up their branch (33.3 ps after it at SS on run 12), and
 the setup of their inputs (``ref_data[55]`` missed by 3.8 ps on run 11)
@@ -341,8 +346,8 @@ and each chain is ordered inside its band by clock leaf once the tree
 exists, cut from whole clock leaves. The scan flip-flop of the kit (SDFH) has only
 the inverted output QN. Each flop therefore passes its inverted state to
 the next one, and a chain of odd length delivers its input inverted. In
-run 16 the chains hold 31,445 scan flops, 398 to 668 a chain, and the
-scan shift simulation of its final netlist shifts a 732-bit pattern
+run 19 the chains hold 31,443 scan flops, 398 to 669 a chain, and the
+scan shift simulation of its final netlist shifts a 733-bit pattern
 through all 48 at 5.0 ns. The length of each chain and whether it
 inverts follow from the stitch of the final database, and ``make
 scan-shift`` prints both (``build/flow/scan_shift_base.log``).
@@ -430,11 +435,14 @@ sign-off's. Up to run 12 the views had neither: on run 12 they read setup
 at SS 4.3 ps worse (the flow's reduced extraction rules) and ``shift``
 hold at FF 7.4 ps worse (the reference pin) than sign-off. With both, a
 test on run 12's final database gave sign-off's figures: ``func`` at SS
-+3.7 ps setup and +9.4 ps hold, ``shift`` at FF +4.2 ps hold. On run 16's
++3.7 ps setup and +9.4 ps hold, ``shift`` at FF +4.2 ps hold. On run 19's
 final database the views' reports (``build/views/summary.rpt``) give the
-sign-off command's worst slacks at every mode and corner: ``func`` at SS
-+3.8 ps setup and +12.6 ps hold, at FF +2.4 ps hold (sign-off: +3.797,
-+12.61 and +2.398 ps).
+sign-off command's worst slacks at every mode and corner to the 0.1 ps
+that they print: ``func`` at SS +3.8 ps setup and +14.5 ps hold, at TT
++135.2 and +12.8 ps, at FF +200.3 and +4.1 ps (sign-off: +3.764,
++14.532, +135.241, +12.834, +200.330 and +4.115 ps), and ``shift``
++797.2, +862.8 and +899.6 ps setup at SS, TT and FF (sign-off +797.235,
++862.751 and +899.645 ps).
 
 =========== ============ ==================
 Corner      Kit corner   Conditions
@@ -511,7 +519,11 @@ strictest input budget, 500 ps. ``res_ready`` is the one input that is
 not registered at the port: it decides at the edge of a transfer whether
 the result link's output register keeps its record or loads the next
 one, so its 500 ps leave the rest of the cycle to a few gates, the
-output register's clock-gate enable and the record buffer's pointers. In
+output register's clock-gate enable and the record buffer's pointers. On
+run 19 its 15 endpoints meet that budget with +18.8 ps of setup slack at
+SS (the output register's clock-gate enable, ``u_res_link.u_out_gate.u_icg/ENA``),
++135.2 ps at TT and +200.3 ps at FF, and +19.8 ps of hold slack at FF
+(sign-off timing tables, ``build/signoff/amvr/timing/func/CORNER/sta.tsv``). In
 the shift mode every port but the
 clocks, the resets, ``scan_en`` and ``test_mode`` has 2.0 ns in and out on
 its own clock (``constraints/amvr_shift.sdc``). The port budgets section

@@ -11,7 +11,7 @@ Each run that decided something has a record in this folder. The table
 gives the stage each reached and its main figures. For runs 02 to 04,
 timing is setup at SS with placement parasitics, read by OpenSTA on the
 placed database, and overflow is the global placer's final density
-overflow. For runs 06 to 16, timing is the sign-off command's worst slack at SS
+overflow. For runs 06 to 19, timing is the sign-off command's worst slack at SS
 (setup) and FF (hold; run 11: SS, its only corner with a miss) in ``func`` with extracted parasitics, overflow is
 the global router's, and DRC is the detailed router's remaining markers.
 Area is the standard-cell area after placement, banks excluded.
@@ -37,6 +37,7 @@ Run   Commit    Stage        WNS (ps)  TNS (ps)   Hold   Overflow   DRC   Area (
 16    a71a087   GDS (patch)  +3.8      0          +2.4   0          0     28,419
 17    061df1c   GDS (trim)   +5.4      0          +4.7   0          6     --
 18    d7e0b0d   GDS (trim)   +3.8      0          +4.3   0          0     --
+19    694bb1d   GDS (trim)   +3.8      0          +4.1   0          0     28,380
 ===== ========= ============ ========= ========== ====== ========== ===== ==========
 
 Run 05 stopped twice before global routing and has no figures of its own.
@@ -54,7 +55,13 @@ The records are ``01_first_synthesis.rst``, ``02_first_placement.rst``,
 ``09_clock_reset_repair.rst``, ``10_reset_and_scan_order.rst``,
 ``11_release_run.rst``, ``12_trim_run.rst``, ``13_keepout_run.rst``,
 ``14_patch_run.rst``, ``15_patch_full_route.rst``,
-``16_rerun_new_machine.rst``, ``17_result_link_repair.rst`` and ``18_mend_run.rst``. Run 18 is run 17's build continued through the mend stage, the trim and the finishing stage; its timing columns are the trim's readings with the kit's extraction (not sign-off), and its DRC column the mend's routing. Run 17 is
+``16_rerun_new_machine.rst``, ``17_result_link_repair.rst``,
+``18_mend_run.rst`` and ``19_signoff_run.rst``. Run 19 is run 18's
+build continued from the trim, with the trim's slew step allowed two
+threshold-voltage steps, and the run of release 1.3: ``make signoff
+RECORD=1`` ended in SIGNOFF PASS; its timing columns are the sign-off
+command's, its DRC column the sign-off routing check's router markers
+and its area the sign-off command's cell area. Run 18 is run 17's build continued through the mend stage, the trim and the finishing stage; its timing columns are the trim's readings with the kit's extraction (not sign-off), and its DRC column the mend's routing. Run 17 is
 the repaired result link's whole run from an empty build folder; the
 sign-off command did not run on it, so its timing columns are the trim's
 reading with the kit's extraction rules, its DRC column the routed
@@ -92,7 +99,7 @@ routed repair, and its area is the final check's cell area with taps. Runs 08 an
 area is not measured, since the project checks did not run on it, and
 run 09's is the final check's cell area with taps.
 ``signoff.csv`` holds the figures that the sign-off command wrote with
-``--record`` on run 16, unedited. ``routed.png`` is the GDS of run 09 (M2 to M7, drawn by
+``--record`` on run 19, unedited. ``routed.png`` is the GDS of run 09 (M2 to M7, drawn by
 ``scripts/gds_picture.py``). ``placed.png``
 is the placement of run 04
 and ``placed_run02.png`` that of run 02, both drawn by
@@ -100,6 +107,6 @@ and ``placed_run02.png`` that of run 02, both drawn by
 flip-flops coloured by unit (blue interpolator, red SATD engines, green
 region buffers, purple crossbar, cyan scheduler, brown hash unit), other
 cells grey, banks orange. ``floorplan.png`` is drawn from the final
-database of run 16 by ``make picture`` (``scripts/dump_cells.tcl`` and
+database of run 19 by ``make picture`` (``scripts/dump_cells.tcl`` and
 ``scripts/picture.py``), with the cells coloured by unit, the banks by
 kind and the signal pins by interface.

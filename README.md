@@ -16,68 +16,61 @@ a reduced seven-layer stack (M1 to M7) for 1.0 GHz at the slow corner.
 
 ![Floorplan of the final database](runs/floorplan.png)
 
-The picture is the final database of run 16 (`runs/floorplan.png`, drawn
+The picture is the final database of run 19 (`runs/floorplan.png`, drawn
 by `make picture`): the twelve north banks and the eight hash banks
 outlined by kind, the placed cells coloured by the unit that they serve,
 and the signal pins on their edges.
 
-The RTL is **not signed off**. Its result link was repaired after
-release 1.2 (061df1c): `res_valid` now stays high, with `res_data`
-unchanged, until `res_ready` takes the record, so `res_ready` is the one
-input not registered at the port (interface specification, sections 1.1
-and 3.6). Run 17 (`runs/17_result_link_repair.rst`) built the repaired
-RTL from an empty build folder to the final database; it left 6 router
-markers at M3 supply via landings, and the sign-off command, run on its
-final database for the `clocks` group alone, found 10 port registers
-more than 50 ps early at SS, one late at TT and FF, and 33 clock pins
-over 60 ps of slew at TT. Run 18 (`runs/18_mend_run.rst`) continued that
-build through the new mend stage (`make mend`), which moves the flops
-whose SE pins reach a landing at a marker, splits slow leaves and nets,
-and delays or re-leafs port registers far from their clock's mean, then
-routes every net again: 0 markers, and at the trim's reading with the
-kit's extraction setup +3.8 ps at SS and hold +4.3 ps at FF. The trim
-left one pin, `mend_split_9/A`, at 323.6 ps against the 320 ps slew
-limit, so the sign-off run was stopped before it ended, and the
-sign-off command has not judged run 18. The trim now takes such a
-driver up to two steps faster; that change has not run.
-`signoff/pending` lists this as a row of the project's own.
+The block is **signed off** at release 1.3 (`doc/release.rst`), run 19
+(`runs/19_signoff_run.rst`). Its RTL has the repaired result link
+(061df1c): `res_valid` stays high, with `res_data` unchanged, until
+`res_ready` takes the record, so `res_ready` is the one input not
+registered at the port (interface specification, sections 1.1 and 3.6).
+Run 17 built that RTL from an empty build folder; run 18 continued its
+build through the mend stage (`make mend`), which moves the flops whose
+SE pins reach a supply via landing at a router marker, splits slow
+leaves and nets, and delays or re-leafs port registers far from their
+clock's mean, then routes every net again; run 19 continued it from the
+trim and ran `make signoff RECORD=1` on the result. Its sign-off run
+ended in **SIGNOFF PASS** (27 groups passed; `lock` not applicable in
+the build's clone and compared in the release run), with every project
+check passing (`make signoff: 8 passed, 0 failed`). The release bars (`signoff run --release`) were started on the same build after the record and had not ended when this was written.
 
-Release 1.2 (`doc/release.rst`) is the last signed-off layout, run 16
-(`runs/16_rerun_new_machine.rst`): `make signoff RECORD=1` in a clean
-checkout of a71a087 with an empty build folder, whose sign-off run ended
-in **SIGNOFF PASS** (27 groups passed; `lock` not applicable in the clone
-and passed apart) with every project check passing, and SIGNOFF PASS
-under the release bars (29 groups). It has the former result link, which
-lowers `res_valid` after every offer and hangs a receiver whose
-`res_ready` follows `res_valid`; the release note gives the rule that a
-chip using it must keep. The banks' timing views are typical only and
-their power is an estimate (their model's power plus 3 mW each), so paths
-through the banks, the power and the IR drop are estimates.
+The signed-off layout was built at commit 694bb1d, whose RTL text is
+d7e0b0d's. The RTL at main differs from it only in two check comments
+(00d9824), and the synthesis of main's RTL wrote the same netlist,
+byte for byte once the `src` attributes that name the checkout's path
+are removed; the stages after synthesis were not run from main. The
+banks' timing views are typical only and their power is an estimate
+(their model's power plus 3 mW each), so paths through the banks, the
+power and the IR drop are estimates. Release 1.2 (run 16) has the former
+result link, which lowers `res_valid` after every offer; the release
+note gives the rule that a chip using it must keep.
 
-The table gives each target of the specification against what run 16
-measured at a71a087 (release 1.2), with sign-off's extracted parasitics,
-except the rows of the slice accumulation and decision, which refer to
-the current RTL. The earlier runs, and why each one was made, are in
+The table gives each target of the specification against what run 19
+measured at 694bb1d (release 1.3), with sign-off's extracted parasitics,
+except the rows of the slice accumulation and decision, whose assertions
+are in the RTL. The earlier runs, and why each one was made, are in
 `runs/index.rst`.
 
 | Target (specification) | Measured | Run, commit | State |
 |---|---|---|---|
-| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack +3.8 ps at SS (sign-off `slack`), +156.3 ps at TT, +236.7 ps at FF; `shift` +745.8 ps at SS | run 16, a71a087 | met |
-| Register clock 250 MHz | every `clk_reg` check of the sign-off run passes; register port budgets met with 1,990 ps of setup slack at SS | run 16, a71a087 | met |
-| Hold 8 ps at SS and FF | worst hold slack +12.6 ps at SS, +8.5 ps at TT and +2.4 ps at FF, after the 8 ps hold uncertainty, in both modes | run 16, a71a087 | met |
-| Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF and met; 31,445 scan flops in 48 chains of 398 to 668 flops, each starting and ending beside its ports, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 16, a71a087 | met |
-| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained`, `exceptions` and `clocks` pass on the layout; worst port budget setup slack +6.0 ps (`ref` inputs, SS); clock-pin slew 44.9 ps at TT against 60 ps; port-register skew 36.4 ps at SS against 50 ps | run 16, a71a087 | met |
-| Starting utilization 48%, outline fixed at RTL freeze | die 562.777 by 143.934 um (81,002.7 um2, at most 81,003), set as coordinates and checked by `make check-floorplan`; the synthesized area fills 47.98% of its core | run 16, a71a087 | met |
-| SLVT at most 28% of cells | 9.2% (17,581 of 191,466 cells) | run 16, a71a087 | met |
-| Static IR drop at most 3% per rail | 2.41% (16.8 mV) on VDD and 2.09% (14.7 mV) on VSS with the workload's activity (167.2 mW), fed at the 206 M7 pin shapes of each net (sign-off `ir`); the hand-off IR report of `make views` reads 2.40% on VDD and 2.06% on VSS (averages 1.42% and 1.17%) | run 16, a71a087 | met |
-| Grid straps at most 25% of M6 and M7 tracks | M6 23.5%, M7 24.8% | run 16, a71a087 | met |
-| No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) nor in the hand-off GDS and abstract | run 16, a71a087 | met |
-| DRC and LVS clean | `drc` 0 violations of 258 rules, `lvs` 0 shorts and 0 opens, `routing` 0 router markers | run 16, a71a087 | met |
-| Slice cost accumulation in one cycle | one-cycle 36-bit accumulation: an RTL assertion in `amvr_slice_acc` checks, on the edge after every block, that each sum equals its previous value plus the block's contribution, or the contribution alone at a slice start (every bench run); the netlists (`gatesim`) run the same bench, without the assertion | bench, d6890e9 | met in RTL |
-| Slice decision at most 8 cycles after the last SATD | 8 cycles: an RTL assertion in `amvr_decide` (every bench run), and the bench's own check that the slice-end record follows the slice's last block record within 7 cycles with `res_ready` high (RTL, and both netlists of run 16 in `gatesim`) | bench, d6890e9; gatesim, run 16 | met in RTL |
-| Block interval (52 cycles at four engines) | 51.05 cycles (sign-off `goals`) | run 16, a71a087 | met |
-| CTU stream at most 64 cycles per block | 59.25 (sign-off `goals`) | run 16, a71a087 | met |
-| About 50,000 instances (ceiling 330,000, twice the corrected plan of about 165,000 at four engines) | 161,264 synthesized cells without buffers and ties (sign-off `size` passes) | run 16, a71a087 | met |
+| Core clock 1.0 GHz at SS, 30 ps setup uncertainty, 5% OCV | worst setup slack +3.8 ps at SS (sign-off `slack`, +3.764 ps), +135.2 ps at TT, +200.3 ps at FF; `shift` +797.2 ps at SS | run 19, 694bb1d | met |
+| Register clock 250 MHz | every `clk_reg` check of the sign-off run passes; register port budgets met with 1,977 ps of setup slack at SS | run 19, 694bb1d | met |
+| Hold 8 ps at SS and FF | worst hold slack +14.5 ps at SS, +12.8 ps at TT and +4.1 ps at FF (+4.115 ps), after the 8 ps hold uncertainty, in both modes | run 19, 694bb1d | met |
+| Modes `func` and `shift`, full scan, clock gating | both modes timed at SS, TT and FF and met; 31,443 scan flops in 48 chains of 398 to 669 flops, each starting and ending beside its ports, all shifted at 200 MHz in the scan shift simulation of the final netlist; 144 clock gates | run 19, 694bb1d | met |
+| Port budgets (450/500 ps in, 400 ps out, 1.8 ns register port) | `sdc`, `constrained`, `exceptions` and `clocks` pass on the layout; worst port budget setup slack +18.8 ps (`res_ready`, SS); clock-pin slew 57.0 ps at TT against 60 ps; port-register skew 38.3 ps at SS, 40.9 ps at TT and 42.3 ps at FF against 50 ps | run 19, 694bb1d | met |
+| Starting utilization 48%, outline fixed at RTL freeze | die 562.777 by 143.934 um (81,002.7 um2, at most 81,003), set as coordinates and checked by `make check-floorplan`; the synthesized area fills 47.95% of its core (`make check-final`) | run 19, 694bb1d | met |
+| SLVT at most 28% of cells | 7.5% (14,258 of 190,756 cells) | run 19, 694bb1d | met |
+| Static IR drop at most 3% per rail | 2.35% (16.5 mV) on VDD and 2.12% (14.9 mV) on VSS with the workload's activity (166.5 mW), fed at the 206 M7 pin shapes of each net (sign-off `ir`); the hand-off IR report of `make views` reads 2.34% on VDD and 2.09% on VSS (averages 1.43% and 1.17%) | run 19, 694bb1d | met |
+| Grid straps at most 25% of M6 and M7 tracks | M6 23.5%, M7 24.8% | run 19, 694bb1d | met |
+| No shape on M8, M9, V7 or V8 | none in the final GDS (`make check-gds-layers`) nor in the hand-off GDS and abstract | run 19, 694bb1d | met |
+| DRC and LVS clean | `drc` 0 violations of 258 rules (the deck ran on 171 of the die's 855 windows, as the sign-off command draws them), `lvs` 0 shorts and 0 opens, `routing` 0 router markers | run 19, 694bb1d | met |
+| Slice cost accumulation in one cycle | one-cycle 36-bit accumulation: an RTL assertion in `amvr_slice_acc` checks, on the edge after every block, that each sum equals its previous value plus the block's contribution, or the contribution alone at a slice start (every bench run); the netlists (`gatesim`) run the same bench, without the assertion | bench, d6890e9; gatesim, run 19, 694bb1d | met |
+| Slice decision at most 8 cycles after the last SATD | 8 cycles: an RTL assertion in `amvr_decide` (every bench run), and the bench's own check that the slice-end record follows the slice's last block record within 7 cycles with `res_ready` high (RTL, and both netlists of run 19 in `gatesim`) | bench, d6890e9; gatesim, run 19, 694bb1d | met |
+| Block interval (52 cycles at four engines) | 51.05 cycles (sign-off `goals`) | run 19, 694bb1d | met |
+| CTU stream at most 64 cycles per block | 59.25 (sign-off `goals`) | run 19, 694bb1d | met |
+| About 50,000 instances (ceiling 330,000, twice the corrected plan of about 165,000 at four engines) | 161,034 synthesized cells without buffers and ties (sign-off `size` passes) | run 19, 694bb1d | met |
 
 ## RTL freeze
 
