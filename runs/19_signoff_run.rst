@@ -227,8 +227,10 @@ banks 56.6 mW from their model plus 3 mW each)::
    IR VDD: worst drop 16.41 mV, 2.34% of 0.70 V, average 10.01 mV
    IR VSS: worst drop 14.66 mV, 2.09% of 0.70 V, average 8.21 mV
 
-The timing report notes 1,985 drivers without parasitics in the SPEF;
-they were not looked into in this run.
+The views' timing reports note 1,985 drivers without parasitics in
+their SPEF. The sign-off ``parasitics`` group found 0 of 190,343 loaded
+nets without parasitics at each corner; which drivers the views' count
+holds was not traced in this run.
 
 Margins
 =======
