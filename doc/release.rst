@@ -64,7 +64,12 @@ routing, power, ir, drc, lvs, corners, parasitics, slack, clocks,
 electrical, sdc, constrained, exceptions, goals), and ``frozen``,
 ``antenna``, ``rebuilt``, ``levels``, ``faults`` and ``record`` do not
 apply to the block or to a recording run. ``lock`` did not apply in the
-recording clone, which had no lock folder beside it. The run under the release bars (``signoff run signoff/amvr.toml --release``), which compares ``lock`` and ``record``, was started on the same build after the record and had not ended when this was written.
+recording clone, which had no lock folder beside it. Under the release bars (``signoff run signoff/amvr.toml --release``,
+run on the same build after the record, from the project's checkout at
+2c68cce, 1 h 56 min at ``-j 8``) the verdict is SIGNOFF PASS too: 29
+groups passed, ``lock`` and ``record`` among them (``record``: 18 of 18,
+the figures equal ``runs/signoff.csv``), and ``frozen``, ``antenna``,
+``rebuilt``, ``levels`` and ``faults`` do not apply.
 
 The main figures, with extracted parasitics: setup +3.764 ps at SS,
 hold +4.115 ps at FF (+14.5 ps at SS), both modes met at SS, TT and FF;

@@ -258,7 +258,15 @@ After the record, ``runs/signoff.csv`` was committed (2c68cce, with
 --release -j 8`` was started on the same build from the project's
 checkout, with an output folder of its own, at 17:14.
 
-It had not ended when this record was written.
+The two commits made in that checkout while it ran changed documents
+and records only. It ended at 19:10 (1 h 56 min), with a CI run of a clean clone beside
+it at low priority for part of that time. Its closing line::
+
+   SIGNOFF PASS amvr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every group that passed in the record passed again; ``lock`` passed (2
+of 2) and ``record`` passed (18 of 18: the figures equal
+``runs/signoff.csv``). The figures line is the record's, unchanged.
 
 ``runs/signoff.csv`` is this run's ``--record``, unedited.
 ``runs/floorplan.png`` is drawn from this run's final database by

@@ -34,7 +34,7 @@ clock's mean, then routes every net again; run 19 continued it from the
 trim and ran `make signoff RECORD=1` on the result. Its sign-off run
 ended in **SIGNOFF PASS** (27 groups passed; `lock` not applicable in
 the build's clone and compared in the release run), with every project
-check passing (`make signoff: 8 passed, 0 failed`). The release bars (`signoff run --release`) were started on the same build after the record and had not ended when this was written.
+check passing (`make signoff: 8 passed, 0 failed`). Under the release bars (`signoff run signoff/amvr.toml --release`, on the same build from the project's checkout at 2c68cce) the verdict is SIGNOFF PASS too: 29 groups, `lock` and `record` among them.
 
 The signed-off layout was built at commit 694bb1d, whose RTL text is
 d7e0b0d's. The RTL at main differs from it only in two check comments
