@@ -26,18 +26,19 @@ The block is **signed off** at release 1.3 (`doc/release.rst`), run 19
 (061df1c): `res_valid` stays high, with `res_data` unchanged, until
 `res_ready` takes the record, so `res_ready` is the one input not
 registered at the port (interface specification, sections 1.1 and 3.6).
-Run 17 built that RTL from an empty build folder; run 18 continued its
-build through the mend stage (`make mend`), which moves the flops whose
-SE pins reach a supply via landing at a router marker, splits slow
-leaves and nets, and delays or re-leafs port registers far from their
-clock's mean, then routes every net again; run 19 continued it from the
-trim and ran `make signoff RECORD=1` on the result. Its sign-off run
-ended in **SIGNOFF PASS** (27 groups passed; `lock` not applicable in
-the build's clone and compared in the release run), with every project
-check passing (`make signoff: 8 passed, 0 failed`). Under the release bars (`signoff run signoff/amvr.toml --release`, on the same build from the project's checkout at 2c68cce) the verdict is SIGNOFF PASS too: 29 groups, `lock` and `record` among them.
+Its layout was built in one build folder over runs 17 to 19 (the
+flow through the patch, the mend stage, then the trim, the finishing
+stage and `make signoff RECORD=1`). The sign-off run ended in
+**SIGNOFF PASS** (27 groups passed; `lock` not applicable in the
+build's clone), with every project check passing (`make signoff: 8
+passed, 0 failed`), and under the release bars (`signoff run
+signoff/amvr.toml --release`, same build, from the project's checkout
+at 2c68cce) in SIGNOFF PASS with 29 groups, `lock` and `record` among
+them.
 
-The signed-off layout was built at commit 694bb1d, whose RTL text is
-d7e0b0d's. The RTL at main differs from it only in two check comments
+The signed-off layout is that of commit 694bb1d: at that commit every
+stage's inputs hash as they did when the stage ran (each stage reported
+`inputs unchanged` up to the trim), and its RTL text is d7e0b0d's. The RTL at main differs from it only in two check comments
 (00d9824), and the synthesis of main's RTL wrote the same netlist,
 byte for byte once the `src` attributes that name the checkout's path
 are removed; the stages after synthesis were not run from main. The
